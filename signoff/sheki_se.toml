@@ -1,0 +1,155 @@
+include = "signoff/sheki_se.limits.toml"
+design = "design.json"
+
+# the layout that is judged; -D layout=global_place judges an earlier stage while working
+[vars]
+layout = "final"
+
+[files]
+synth = "build/synth/sheki_se.v"
+def = "build/$layout/sheki_se.def"
+gds = "build/$layout/sheki_se.gds"
+
+[[mode]]
+name = "full"
+sdc = ["constraints/sheki_se.sdc"]
+vars = { SE_MODE = "full" }
+
+[[mode]]
+name = "reduced"
+sdc = ["constraints/sheki_se.sdc"]
+vars = { SE_MODE = "reduced" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sheki_se.sdc"]
+vars = { SE_MODE = "shift" }
+
+# the chip feeds the block at the middle of each of its M9 supply pins, which run the full core height
+[power]
+sources.VDD = [["M9", 13.76, 68.3], ["M9", 35.36, 68.3], ["M9", 56.96, 68.3], ["M9", 78.56, 68.3], ["M9", 100.16, 68.3], ["M9", 121.76, 68.3], ["M9", 143.36, 68.3], ["M9", 164.96, 68.3]]
+sources.VSS = [["M9", 8.16, 68.3], ["M9", 29.76, 68.3], ["M9", 51.36, 68.3], ["M9", 72.96, 68.3], ["M9", 94.56, 68.3], ["M9", 116.16, 68.3], ["M9", 137.76, 68.3], ["M9", 159.36, 68.3]]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+model = ["macros/fakeregfile_128x64.sv"]
+
+# clock mux
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_mux.rate_select", "u_clock_mux.u_fast_sync.second_stage", "u_clock_mux.u_slow_sync.second_stage"]
+to = ["u_clock_mux.u_fast_sync.first_stage", "u_clock_mux.u_slow_sync.first_stage", "u_clock_mux.u_rate_sync.first_stage"]
+gated_by = ["u_clock_mux.rate_select"]
+reason = "rate select and source enables pass between clk_core, clk_fast and clk_slow only through the mux's two-flop synchronizers"
+
+# apb bridge handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.request", "u_registers.acknowledge"]
+reason = "four-phase request and acknowledge levels between apb_clk and clk_core, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.request_address", "u_registers.request_write", "u_registers.request_data", "u_registers.request_strobe_full"]
+to = ["u_registers.access_address", "u_registers.access_write", "u_registers.access_data", "u_registers.access_strobe_full"]
+reason = "request fields held in apb_clk while the request is high, loaded in clk_core on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.response_data", "u_registers.response_error"]
+to = ["u_registers.apb_prdata", "u_registers.apb_pslverr"]
+reason = "response held in clk_core while the acknowledge is high, loaded in apb_clk on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.second_stage"]
+reason = "the synchronized core reset clears the apb_clk reset synchronizer that tells the slave the core is in reset"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_reset_n", "apb_reset_n"]
+reason = "asynchronous reset pins, asserted at once and released through a reset synchronizer in each clock"
+
+# static inputs
+[[crossing]]
+scheme = "static"
+from = ["test_mode", "scan_enable"]
+reason = "held for the whole of each mode by the chip's test controller"
+
+# scan chains are stitched in layout
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis; the scan ports stand in the RTL with the outputs tied low"
+
+# functional ports in scan shift, at the same shares of the 10 ns clk_core and of apb_clk
+[[timing.port]]
+name = "ingress*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 45]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "egress*"
+modes = ["shift"]
+input_pct = [0, 45]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "apb_p*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# scan data in the rate modes, at the shift budget's share of clk_core (chains 0 to 14) and of apb_clk (chain 15)
+[[timing.port]]
+name = "scan_in*"
+modes = ["full", "reduced"]
+input_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["full", "reduced"]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# asynchronous reset pins, bounded by set_max_delay alone
+[[timing.port]]
+name = "*_reset_n"
+driver = "BUFx4_ASAP7_75t_L"
+
+# static test controls, held by case analysis in each mode
+[[timing.port]]
+name = "test_mode"
+driver = "BUFx4_ASAP7_75t_L"
+optional = true
+
+[[timing.port]]
+name = "scan_enable"
+driver = "BUFx4_ASAP7_75t_L"
+optional = true
+
+# reserved write bits and the protection type are ignored by the register map
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the register map ignores apb_pprot and has no field above bit 8 of a write"
+
+# the slave registers each access when apb_psel is first seen
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the APB slave registers each access when apb_psel is first seen, so the access-phase marker apb_penable is not needed"
