@@ -1,0 +1,200 @@
+export DESIGN_NAME = sheki_se
+export NUM_CORES = 6
+BUILD = build
+
+include flow/config.mk
+include tools/tools.mk
+
+# sources and constraints
+RTL_FILES = $(sort $(wildcard rtl/*.sv))
+RTL_INCLUDE = rtl
+RTL_PARAMETERS =
+RTL_DEFINES =
+SDC_FILE = constraints/sheki_se.sdc
+SDC_INPUTS = $(wildcard constraints/*)
+SDC_HELPER_DIR = /opt/signoff
+SYNTH_SDC = $(SDC_FILE)
+
+SYNTH_DIR = $(BUILD)/synth
+FLOORPLAN_DIR = $(BUILD)/floorplan
+SCAN_DIR = $(BUILD)/scan
+PDN_DIR = $(BUILD)/pdn
+GLOBAL_PLACE_DIR = $(BUILD)/global_place
+PLACE_DIR = $(BUILD)/place
+EQUIV_DIR = $(BUILD)/equiv
+
+NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
+FLOORPLAN_DB = $(FLOORPLAN_DIR)/$(DESIGN_NAME).odb
+SCAN_DB = $(SCAN_DIR)/$(DESIGN_NAME).odb
+PDN_DB = $(PDN_DIR)/$(DESIGN_NAME).odb
+GLOBAL_PLACE_DB = $(GLOBAL_PLACE_DIR)/$(DESIGN_NAME).odb
+PLACE_DB = $(PLACE_DIR)/$(DESIGN_NAME).odb
+
+.PHONY: all synth floorplan scan pdn global_place place timing picture ci-place ci-equiv bench clean FORCE
+.SECONDARY:
+.DELETE_ON_ERROR:
+
+all: place
+
+synth: $(NETLIST)
+floorplan: $(FLOORPLAN_DB)
+scan: $(SCAN_DB)
+pdn: $(PDN_DB)
+global_place: $(GLOBAL_PLACE_DB)
+place: $(PLACE_DB) timing picture
+
+# Each stage has a stamp that holds the hash of its inputs' content and of its
+# settings. The stamp is rewritten only when that hash changes, so a stage runs
+# again only when what it reads has changed, whatever the file dates say.
+# $(1): input files, $(2): settings
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+settings = $(foreach name,$(1),$(name)=$($(name)))
+
+# what every layout stage reads through flow/platform.tcl
+LAYOUT_SETTINGS = PLATFORM_DIR TECH_LEF SC_LEF MACRO_LEF MACRO_NAME SLOW_LIB_FILES DONT_USE_CELLS \
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER NUM_CORES
+
+# synthesis
+SYNTH_SETTINGS = RTL_FILES RTL_PARAMETERS RTL_DEFINES SYNTH_DONT_USE SYNTH_EFFORT SYNTH_SDC \
+  SE_MODE SE_SCAN_ENABLE_FREE
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_INPUTS) $(SYNTH_SCRIPT) tools/tools.mk $(SYNTH_LIB_FILES),\
+	  $(call settings,$(SYNTH_SETTINGS)))
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha
+	@echo "synthesis: $(SYNTH_DIR)"
+	@$(call run_synthesis,$(SYNTH_DIR),$(SYNTH_DIR)/synth.log)
+
+# floorplan: outline, macros, pins and taps
+FLOORPLAN_SETTINGS = $(LAYOUT_SETTINGS) CORE_UTILIZATION CORE_WIDTH_TO_HEIGHT CORE_SIZE CORE_MARGIN \
+  MACRO_HALO MACRO_CHANNEL MACRO_ROW_GAP MACRO_PAIR_GAP CLOCK_MUX_CELLS CLOCK_MUX_WIDTH CLOCK_MUX_HEIGHT \
+  CLOCK_PATH_CELLS TAP_CELL_NAME TAP_DISTANCE
+
+$(FLOORPLAN_DIR)/inputs.sha: $(NETLIST) FORCE
+	$(call stamp,$(NETLIST) flow/platform.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/clock_mux.tcl,\
+	  $(call settings,$(FLOORPLAN_SETTINGS)))
+
+$(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha
+	@echo "floorplan: $(FLOORPLAN_DIR)"
+	@env RESULTS_DIR=$(FLOORPLAN_DIR) NETLIST=$(NETLIST) \
+	  $(call run_layout,flow/floorplan.tcl,$(FLOORPLAN_DIR)/floorplan.log)
+
+# scan flops in place of the plain ones
+$(SCAN_DIR)/inputs.sha: $(FLOORPLAN_DB) FORCE
+	$(call stamp,$(FLOORPLAN_DB) flow/platform.tcl flow/scan_swap.tcl,$(call settings,$(LAYOUT_SETTINGS) SCAN_EXCLUDE))
+
+$(SCAN_DB): $(SCAN_DIR)/inputs.sha
+	@echo "scan flops: $(SCAN_DIR)"
+	@env RESULTS_DIR=$(SCAN_DIR) INPUT_DB=$(FLOORPLAN_DB) \
+	  $(call run_layout,flow/scan_swap.tcl,$(SCAN_DIR)/scan.log)
+
+# power grid
+$(PDN_DIR)/inputs.sha: $(SCAN_DB) FORCE
+	$(call stamp,$(SCAN_DB) flow/platform.tcl flow/pdn.tcl,$(call settings,$(LAYOUT_SETTINGS) MACRO_HALO))
+
+$(PDN_DB): $(PDN_DIR)/inputs.sha
+	@echo "power grid: $(PDN_DIR)"
+	@env RESULTS_DIR=$(PDN_DIR) INPUT_DB=$(SCAN_DB) \
+	  $(call run_layout,flow/pdn.tcl,$(PDN_DIR)/pdn.log)
+
+# global placement and scan chains
+GLOBAL_PLACE_SETTINGS = $(LAYOUT_SETTINGS) PLACE_DENSITY SCAN_NOT_LAST SDC_FILE SE_MODE SE_SCAN_ENABLE_FREE
+
+$(GLOBAL_PLACE_DIR)/inputs.sha: $(PDN_DB) FORCE
+	$(call stamp,$(PDN_DB) $(SDC_INPUTS) flow/platform.tcl flow/global_place.tcl flow/scan_stitch.tcl,\
+	  $(call settings,$(GLOBAL_PLACE_SETTINGS)))
+
+$(GLOBAL_PLACE_DB): $(GLOBAL_PLACE_DIR)/inputs.sha
+	@echo "global placement: $(GLOBAL_PLACE_DIR)"
+	@env RESULTS_DIR=$(GLOBAL_PLACE_DIR) INPUT_DB=$(PDN_DB) SDC_FILE=$(SDC_FILE) \
+	  $(call run_layout,flow/global_place.tcl,$(GLOBAL_PLACE_DIR)/global_place.log)
+
+# repair and detailed placement
+PLACE_SETTINGS = $(LAYOUT_SETTINGS) PORT_BUFFER SETUP_MARGIN SDC_FILE SE_MODE SE_SCAN_ENABLE_FREE
+
+$(PLACE_DIR)/inputs.sha: $(GLOBAL_PLACE_DB) FORCE
+	$(call stamp,$(GLOBAL_PLACE_DB) $(SDC_INPUTS) flow/platform.tcl flow/place.tcl,\
+	  $(call settings,$(PLACE_SETTINGS)))
+
+$(PLACE_DB): $(PLACE_DIR)/inputs.sha
+	@echo "placement: $(PLACE_DIR)"
+	@env RESULTS_DIR=$(PLACE_DIR) INPUT_DB=$(GLOBAL_PLACE_DB) SDC_FILE=$(SDC_FILE) \
+	  $(call run_layout,flow/place.tcl,$(PLACE_DIR)/place.log)
+
+# timing of the placed design in each rate mode
+timing: $(PLACE_DIR)/timing_full.rpt $(PLACE_DIR)/timing_reduced.rpt
+
+$(PLACE_DIR)/timing_%.sha: $(PLACE_DB) FORCE
+	$(call stamp,$(PLACE_DB) $(SDC_INPUTS) flow/platform.tcl flow/timing.tcl,\
+	  $(call settings,$(LAYOUT_SETTINGS) SE_SCAN_ENABLE_FREE) $*)
+
+$(PLACE_DIR)/timing_%.rpt: $(PLACE_DIR)/timing_%.sha
+	@env INPUT_DB=$(PLACE_DB) SDC_FILE=$(SDC_FILE) SE_MODE=$* REPORT_FILE=$@ \
+	  $(call run_layout,flow/timing.tcl,$(PLACE_DIR)/timing_$*.log)
+	@echo "timing $*: $$(head -2 $@ | tr '\n' ' ')"
+
+# picture of the placed layout, from the DEF
+PICTURE = $(PLACE_DIR)/$(DESIGN_NAME).png
+
+picture: $(PICTURE)
+
+$(PICTURE): $(PLACE_DB) flow/picture.tcl
+	@env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE_DB:.odb=.def) PICTURE_PNG=$@ \
+	  PICTURE_LAYERS="" PICTURE_WIDTH=640 \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
+
+# continuous integration: the flow through global placement, which must time
+# every endpoint and match every constraint in each mode as sign-off reads
+# them (scan_enable held), keep the macros legal and connect every supply pin
+CHECK_MODES = full reduced shift
+
+ci-place: $(GLOBAL_PLACE_DB)
+	@for mode in $(CHECK_MODES); do \
+	  echo "check: mode $$mode"; \
+	  env -u SE_SCAN_ENABLE_FREE SE_MODE=$$mode INPUT_DB=$(GLOBAL_PLACE_DB) SDC_FILE=$(SDC_FILE) \
+	    RESULTS_DIR=$(GLOBAL_PLACE_DIR) \
+	    $(call run_layout,flow/check_place.tcl,$(GLOBAL_PLACE_DIR)/check_place_$$mode.log) \
+	    || { grep "check:" $(GLOBAL_PLACE_DIR)/check_place_$$mode.log; exit 1; }; \
+	  $(call check_layout_log,$(GLOBAL_PLACE_DIR),$$mode) || exit 1; \
+	done
+
+# the last netlist of that flow against the RTL
+ci-equiv: $(FLOORPLAN_DB) $(GLOBAL_PLACE_DB)
+	$(call run_equivalence,$(FLOORPLAN_DB),$(GLOBAL_PLACE_DB),$(EQUIV_DIR))
+
+# testbench on the RTL, one run for each test; a run passes only if it says so
+BENCH_DIR = $(BUILD)/bench_runs
+BENCH_TOP = sheki_se_tb
+BENCH_SEED = 1
+BENCH_PLUSARGS = +period_ns=1.0
+BENCH_RUNS = workload latency multicast distribution priority hotspot headers credits rateswitch \
+  reset_core reset_apb_marker registers
+BENCH_FILES = model/sheki_se_model_pkg.sv tb/sheki_se_tb.sv rtl/se_pkg.sv \
+  $(filter-out rtl/se_pkg.sv,$(RTL_FILES)) macros/fakeregfile_128x64.sv
+
+bench:
+	@mkdir -p $(BENCH_DIR)
+	@printf '%s\n' $(BENCH_FILES) > $(BENCH_DIR)/files.f
+	@passed=0; failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  $(call run_bench,$(BENCH_DIR)/files.f,$$run,$(BENCH_DIR)/$$run.log); \
+	  if grep -q '^BENCH PASS' $(BENCH_DIR)/$$run.log; then \
+	    passed=$$((passed + 1)); echo "bench $$run: pass"; \
+	  else \
+	    failed=$$((failed + 1)); echo "bench $$run: FAIL ($(BENCH_DIR)/$$run.log)"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(SCAN_DIR) $(PDN_DIR) $(GLOBAL_PLACE_DIR) $(PLACE_DIR) $(EQUIV_DIR) \
+	  $(BENCH_DIR)
+
+include protocol/model.mk
+include scripts/checks.mk

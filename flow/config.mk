@@ -1,0 +1,58 @@
+# kit
+export PLATFORM_DIR = /opt/orfs/flow/platforms/asap7
+export LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export MACRO_NAME = fakeregfile_128x64
+export MACRO_LEF = $(PLATFORM_DIR)/lef/$(MACRO_NAME).lef
+export MACRO_LIB = $(LIB_DIR)/$(MACRO_NAME).lib
+
+# slow corner, 0.63 V and 100 C
+export CELL_GROUPS = AO INVBUF OA SEQ SIMPLE
+slow_libs = $(foreach vt,$(1),$(foreach group,$(CELL_GROUPS),$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+export LAYOUT_VT = LVT RVT SLVT
+export SLOW_LIB_FILES = $(call slow_libs,$(LAYOUT_VT)) $(MACRO_LIB)
+
+# cells kept out everywhere: the smallest drives, which crowd pin access, and
+# DFFHQx4, which has no scan twin
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
+
+# synthesis maps to lvt and slvt; it reads rvt only for the clock gates that
+# the rtl names, and leaves scan flops and clock gates to the rtl and the layout
+export SYNTH_VT = LVT RVT SLVT
+export SYNTH_LIB_FILES = $(call slow_libs,$(SYNTH_VT)) $(MACRO_LIB)
+export SYNTH_DONT_USE = $(DONT_USE_CELLS) SDF* ICG* *_ASAP7_75t_R
+
+# constraints: the layout times full rate, the hardest mode, and leaves
+# scan_enable free so that the shift paths are timed too
+export SE_MODE = full
+export SE_SCAN_ENABLE_FREE = 1
+
+# floorplan: the core follows the synthesized area unless CORE_SIZE gives
+# its width and height in um
+export CORE_UTILIZATION = 53
+export CORE_WIDTH_TO_HEIGHT = 1.3
+export CORE_SIZE =
+export CORE_MARGIN = 2.16
+export MACRO_HALO = 1.08
+export MACRO_CHANNEL = 10.0
+export MACRO_ROW_GAP = 6.48
+export MACRO_PAIR_GAP = 1.728
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE = 25
+export CLOCK_MUX_CELLS = u_clock_mux.*
+export CLOCK_MUX_WIDTH = 12.96
+export CLOCK_MUX_HEIGHT = 5.4
+export CLOCK_PATH_CELLS = u_clock_mux.*.u_cell u_clock_mux.u_test_mux.*
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# scan: mux control and reset synchronizer flops stay plain, and no chain
+# ends on the first stage of a synchronizer
+export SCAN_EXCLUDE = *u_clock_mux.* *u_core_reset.* *reset_sync*
+export SCAN_NOT_LAST = *first_stage*
+
+# placement; the repair keeps 50 ps in hand for the clock tree and the routes
+export PLACE_DENSITY = 0.65
+export PORT_BUFFER = BUFx4_ASAP7_75t_L
+export SETUP_MARGIN = 50

@@ -1,0 +1,55 @@
+# cell buffer banks in the middle of the core, two rows of two mirrored pairs:
+#   row north  [b0 MY | channel | b1 R0]  [b2 MY | channel | b3 R0]
+#   row south  [b4 MY | channel | b5 R0]  [b6 MY | channel | b7 R0]
+# the pins are on the macro's west edge, so MY turns them east and each pair
+# faces one pin channel
+
+proc snap {value grid} {
+  expr {round($value / $grid) * $grid}
+}
+
+set banks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(MACRO_NAME)} {
+    continue
+  }
+  if {![regexp {.*\[(\d+)} [$inst getName] -> index]} {
+    error "macros: no bank index in [$inst getName]"
+  }
+  dict set banks $index $inst
+}
+if {[lsort -integer [dict keys $banks]] ne {0 1 2 3 4 5 6 7}} {
+  error "macros: banks found [lsort -integer [dict keys $banks]], expected 0 to 7"
+}
+
+set macro_master [[ord::get_db] findMaster $::env(MACRO_NAME)]
+set macro_width [expr {double([$macro_master getWidth]) / $dbu}]
+set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
+set pair_width [expr {2 * $macro_width + $::env(MACRO_CHANNEL)}]
+set array_width [expr {2 * $pair_width + $::env(MACRO_PAIR_GAP)}]
+set array_height [expr {2 * $macro_height + $::env(MACRO_ROW_GAP)}]
+
+# x on sites and m5 tracks, y on rows and m4 tracks so that the pins sit on tracks
+set x_grid 0.432
+set y_grid 2.16
+set core [ord::get_db_core]
+set core_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+set core_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+set array_x [expr {$core_x - $array_width / 2}]
+set array_y [expr {$core_y - $array_height / 2}]
+
+dict for {index inst} $banks {
+  set pair [expr {($index / 2) % 2}]
+  set row [expr {$index / 4}]
+  set pair_x [expr {$array_x + $pair * ($pair_width + $::env(MACRO_PAIR_GAP))}]
+  if {$index % 2 == 0} {
+    set x [snap $pair_x $x_grid]
+    set orientation MY
+  } else {
+    set x [snap [expr {$pair_x + $macro_width + $::env(MACRO_CHANNEL)}] $x_grid]
+    set orientation R0
+  }
+  set y [snap [expr {$array_y + (1 - $row) * ($macro_height + $::env(MACRO_ROW_GAP))}] $y_grid]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  puts [format "macros: bank %d %s at %.3f %.3f %s" $index [$inst getName] $x $y $orientation]
+}

@@ -1,0 +1,44 @@
+source [file join [file dirname [info script]] platform.tcl]
+read_db $::env(INPUT_DB)
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid: m1 and m2 rails, m5 and m6 straps, coarse m7 straps that join the
+# horizontal m6 to the horizontal m8, and m8 and m9 on top; the block is fed
+# at its m9 pins
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.48 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.8 -pitch 10.8 -offset 3.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.0 -pitch 16.2 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.0 -pitch 21.6 -offset 6.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# wider cut pitches above m6, where the default via arrays break the spacing rules
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# banks: their m4 supply bars are crossed by m5 straps that reach the m6 straps
+# of the core grid
+define_pdn_grid -name banks -macro -cells $::env(MACRO_NAME) -voltage_domains CORE \
+  -halo [expr {$::env(MACRO_HALO) / 2}]
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.6 -pitch 2.7 -offset 0.6
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
+
+pdngen
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}
+
+write_db $::env(RESULTS_DIR)/$::env(DESIGN_NAME).odb
+write_def $::env(RESULTS_DIR)/$::env(DESIGN_NAME).def

@@ -1,0 +1,41 @@
+CI_JOBS ?= 3
+CI_CHECKS ?= lock,design,bench
+FLOORPLAN_CHECK = openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+FLOORPLAN_CASE = tests/cases/floorplan_bad
+
+.PHONY: ci check-floorplan check-floorplan-detailed check-floorplan-case signoff-ci signoff-early
+
+ci:
+	bash scripts/ci_steps.sh
+
+# the flow's own SDC settings stay out of sign-off, which sets the mode itself
+SIGNOFF = env -u SE_MODE -u SE_SCAN_ENABLE_FREE signoff
+
+signoff-ci:
+	$(SIGNOFF) run signoff/sheki_se.toml -j $(CI_JOBS) --only $(CI_CHECKS) --out $(BUILD)/signoff_ci
+
+signoff-early:
+	$(SIGNOFF) run signoff/sheki_se.toml -j $(CI_JOBS) --early $(BUILD)/global_place/$(DESIGN_NAME).def --out $(BUILD)/signoff_early
+
+# floorplan and settings on the floorplan (utilization) and on the stitched global placement (scan chains)
+check-floorplan:
+	env CHECK_DEF=$(BUILD)/floorplan/$(DESIGN_NAME).def CHECK_STAGE=floorplan $(FLOORPLAN_CHECK)
+	env CHECK_DEF=$(BUILD)/global_place/$(DESIGN_NAME).def CHECK_STAGE=global $(FLOORPLAN_CHECK)
+
+# after detailed placement, also no cell within a macro's keep-out
+check-floorplan-detailed:
+	env CHECK_DEF=$(BUILD)/place/$(DESIGN_NAME).def CHECK_STAGE=detailed $(FLOORPLAN_CHECK)
+
+# the check must fail on a bad layout and bad settings, with every expected rule
+check-floorplan-case:
+	@mkdir -p $(BUILD)/floorplan_case
+	@env $$(cat $(FLOORPLAN_CASE).env) CHECK_DEF=$(FLOORPLAN_CASE).def CHECK_STAGE=detailed \
+	  $(FLOORPLAN_CHECK) > $(BUILD)/floorplan_case/check.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "floorplan case: the check ended with $$status, not 1"; exit 1; fi
+	@missing=0; \
+	  for rule in $$(cat $(FLOORPLAN_CASE).expected); do \
+	    grep -q "^FAIL $$rule:" $(BUILD)/floorplan_case/check.log || { echo "floorplan case: $$rule did not fail"; missing=1; }; \
+	  done; \
+	  if [ $$missing -ne 0 ]; then exit 1; fi; \
+	  echo "floorplan case: failed as expected on $$(wc -l < $(FLOORPLAN_CASE).expected) rules"
