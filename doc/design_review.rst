@@ -1,0 +1,155 @@
+======================
+Sheki-SE design review
+======================
+
+The Sheki-SE plan was reviewed against the Sheki-SE requirements before design work, by working
+concrete cases through it and recomputing its budgets. The fixes are in ``doc/plan.rst``. A second
+review of the settled rules gave rows S1 to S6. Tests are bench runs, named by their ``+test``
+argument. A row whose run needs the clock tree, routing or IR analysis is covered from the first
+full pass of the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 29 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Port 0 to output 0 with beat 0 captured one phase late took 19 cycles at the pins, because a
+       register before the bank write put bank 0's write at edge 9.
+     - high
+     - No register between the alignment buffer and the write pins, descriptor staged at the write
+       edge, combinational select into the read address, latency counted at the pins.
+     - ``+test=latency``
+   * - R2
+     - After a hot-spot burst to output 0, one port kept five descriptors queued for as long as its
+       input stayed loaded, and its cells took about 58 cycles.
+     - high
+     - A second staging phase four phases after each port's own, two queue writes per cycle, fair
+       grant of freed queue entries.
+     - ``+test=hotspot``
+   * - R3
+     - A later unicast to output 5 overtook an earlier multicast to outputs 3 to 5 of the same port
+       that waited for a full queue 3.
+     - medium
+     - Only the FIFO head is staged, never before its bank 0 is written, and a descriptor skips the
+       FIFO storage only while the FIFO is empty.
+     - ``+test=multicast``
+   * - R4
+     - A discarded cell and the last copy of an earlier cell of the same port freed slots in one
+       cycle, and one of the two credits was lost.
+     - medium
+     - Discards free at their staging edge, the free bitmap takes several frees per cycle, and each
+       input counts what it owes and sends one pulse per cycle.
+     - ``+test=headers``
+   * - R5
+     - In distribution mode eight cells aligned to the slot all chose output 0 and left 8 cycles
+       apart.
+     - high
+     - The choice is made at staging, counting staged descriptors, and the two stagings of a cycle
+       see each other.
+     - ``+test=distribution``
+   * - R6
+     - After a core reset of one element, an upstream that held 16 credits received 16 more and
+       could overrun the slots.
+     - high
+     - Downstream counts capped at ``DOWNSTREAM_LIMIT``, and a cell that arrives without a credit
+       is dropped and counted.
+     - ``+test=reset_core``
+   * - R7
+     - Raising one limit to 24 and lowering another to 8 left 136 credits out for 128 slots.
+     - high
+     - Limits 0 to 16 with PSLVERR above, a raise returns the difference and a lower limit holds
+       back returns.
+     - ``+test=credits``, ``+test=registers``
+   * - R8
+     - A neighbor not yet held returned a credit while clk_core was stopped, and an element that
+       cleared hold before its neighbor switched sent beats at the wrong rate.
+     - high
+     - A separate switch command accepted only while held and drained, hold cleared only after every
+       element reports the new rate, switch errors counted.
+     - ``+test=rateswitch``
+   * - R9
+     - A core reset at reduced rate set the fast enable at once and gave a 33 ps clock pulse, then
+       ran at 1 GHz beside 750 MHz neighbors.
+     - high
+     - The mux keeps the active rate through a reset of either domain alone, and only a power-on
+       reset returns it to full rate through the handshake.
+     - ``+test=reset_core`` at reduced rate
+   * - R10
+     - Credits returned at once after reset let the first beats arrive before the first marker,
+       whose phase load then broke the rotations.
+     - medium
+     - Credits only after the first marker, or after 16 cycles without one with a slot error.
+     - ``+test=reset_apb_marker``
+   * - R11
+     - After a lone core reset a downstream neighbor that held none of the element's cells owed it
+       no credit, so the element's output never sent again.
+     - high
+     - Credit resynchronization command on each input, used by the lone-reset sequence.
+     - ``+test=reset_core``
+   * - R12
+     - The mux path took 88 to 155 ps, so a tree built for 350 ps from the mux missed 420 ps from
+       the pins.
+     - high
+     - SLVT cells in the mux path, tree built for 325 ps, port clock gates at the first branch.
+     - Insertion and skew from both points after clock tree synthesis, first full pass
+   * - R13
+     - Egress budget taken against an ideal clock left 29 ps.
+     - none
+     - Not a fault. Budgets count from the mean clock arrival, and port registers stand within
+       30 ps of it.
+     - Sign-off port budgets and skew in both rate modes, first full pass
+   * - R14
+     - M6 and M8 are both horizontal, so the M9 supply pins had no path down to the M6 straps.
+     - medium
+     - Coarse vertical M7 straps join M6 to M8.
+     - Grid check and static IR drop, first full pass
+   * - R15
+     - The block's drop and the chip grid's drop add.
+     - low
+     - No change to the limit. The 2% is the block's own at its M9 pins, and the integration notes
+       state the feed.
+     - Static IR drop, first full pass
+   * - S1
+     - After a reset, a port could lock onto the middle of a cell still arriving, and a cell cut
+       short shifted every later cell.
+     - high
+     - A port arms only after seeing valid low, and valid falling inside a cell ends it with a frame
+       error.
+     - ``+test=reset_core``, ``+test=headers``
+   * - S2
+     - Lowering a limit dropped cells that the upstream sent on credits it already held.
+     - high
+     - The element counts the upstream's credits and returns only while held plus upstream is below
+       the limit.
+     - ``+test=credits``
+   * - S3
+     - Elements at the fabric's edge received beats or credits from sources and sinks while their
+       clock was stopped.
+     - high
+     - The fabric sequence stops external sources and sinks and waits for their confirmation.
+       Drained also needs every input to owe no credit.
+     - ``+test=rateswitch``
+   * - S4
+     - After a lone reset, credits sent by neighbors before the element left reset were lost, and
+       hold could be cleared before the credits were back.
+     - high
+     - The neighbors are held and drained before release. The reset element is configured, its own
+       inputs and the downstream inputs it feeds are resynchronized, and hold is cleared only when
+       every one of them shows held plus upstream at its limit.
+     - ``+test=reset_core``
+   * - S5
+     - A multicast head that needed two full queues lost every freed entry to unicast heads and
+       starved.
+     - medium
+     - Reservation token, and all copies of a head enqueued at once.
+     - ``+test=multicast``, ``+test=hotspot``
+   * - S6
+     - Distribution mode discarded multicast cells whose range spanned several higher digits.
+     - medium
+     - The digit check applies in routing mode only.
+     - ``+test=distribution``

@@ -1,0 +1,840 @@
+======================
+Sheki-SE specification
+======================
+
+Sheki-SE is an 8x8 shared-buffer cell switching element with range multicast. Cells of 64 bytes
+arrive on eight 64-bit valid/credit links on the west edge, are written once into a cell buffer of
+eight 1R1W 128x64 SRAM banks, and leave on eight links on the east edge, one copy for each output
+that the routing and copy unit marks. At 1.0 GHz each link carries 64 Gb/s and the element
+512 Gb/s. The fabric chip places the hardened block ``sheki_se`` 16 times in a multistage network.
+The block runs at full rate from clk_fast (1.0 GHz) or at reduced rate from clk_slow (750 MHz), and
+switches between them at run time without a reset.
+
+The element follows the switch element of the report Design of a Gigabit ATM Switch (sections 2,
+2.1 and 3): a common cell buffer reached through crossbars, routing by one base-8 digit of the
+destination per stage, a copy-range option for multicast, dynamic load distribution in the first
+stages of the network, and flow control between neighbors so that the network loses no cell. The
+ports, registers and their protocols are specified in ``doc/interface.rst``, and the chip-level
+sequences in ``doc/integration.rst``.
+
+Data flow
+=========
+
+A cell enters an ingress port, whose input register captures one beat per cycle. The port checks
+the header of beat 0, asks the routing and copy unit for the set of outputs, and writes the eight
+beats into the eight banks through the write crossbar, one bank per cycle, all at the address of
+one free slot. A descriptor (slot, output mask, priority) then goes into the port's descriptor FIFO
+and from there into the pointer queues of the marked outputs. Each output selects one descriptor
+per cell cycle from its queues when it has a downstream credit, and reads the eight beats through
+the read crossbar into its egress register. A multicast copy gets its header rewritten on the way
+out. The slot is freed when its last copy is selected, and its input then returns a credit to the
+upstream neighbor.
+
+The cell is written once and copied at the reads, which is the cheapest place to copy in a shared
+buffer (Multicast ATM Switches: Survey and Performance Evaluation, section 2.3.7).
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 24 8 68
+
+   * - Module
+     - Count
+     - Function
+   * - ``se_cell_phase``
+     - 1
+     - Phase counter, start after reset on a marker or after 16 cycles, slot errors
+   * - ``se_ingress_port``
+     - 8
+     - Input register, alignment buffer of 7 beats behind one clock gate, framing, arming, cut
+       cells, write window, credit acceptance
+   * - ``se_descriptor_fifo``
+     - 8
+     - Descriptor FIFO of 16 entries with a registered head
+   * - ``se_route``
+     - 8
+     - Header checks, stage digit, range mask
+   * - ``se_write_crossbar``
+     - 1
+     - Port p drives bank (p + t) mod 8 in a cycle of phase t
+   * - ``se_cell_buffer``
+     - 1
+     - Eight ``se_sram_128x64`` banks, beat k of every cell in bank k, slot equal to address
+   * - ``se_read_crossbar``
+     - 1
+     - Output o reads bank (o + t) mod 8 in a cycle of phase t
+   * - ``se_egress_port``
+     - 8
+     - Egress register behind a clock gate, valid, range narrowing and check update of beat 0
+   * - ``se_output_scheduler``
+     - 1
+     - Two staging lanes, reservation token, 16 pointer queues, select with strict priority,
+       downstream credit counters
+   * - ``se_staging_lane``
+     - 2
+     - Room and reservation check of one staging
+   * - ``se_occupancy_rank``
+     - 1
+     - Least occupied output in distribution mode, from pairwise differences of the queue counts
+   * - ``se_pointer_queue``
+     - 16
+     - Queue of slot pointers, two writes and one read a cycle
+   * - ``se_slot_manager``
+     - 1
+     - Free bitmap, allocator, copy count, source input and rewrite data of each slot, held and
+       upstream counts, credit pulses
+   * - ``se_rate_control``
+     - 1
+     - Hold, drain detection, switch command, switch errors
+   * - ``se_clock_mux``
+     - 1
+     - Glitch-free select of clk_fast or clk_slow, and of scan_clk in test mode
+   * - ``se_apb_regs``
+     - 1
+     - APB4 slave, bridge into clk_core, configuration and counters
+
+The wrappers ``se_sram_128x64``, ``se_clock_gate``, ``se_sync``, ``se_reset_sync``,
+``se_clock_or`` and ``se_clock_test_mux`` are the only modules that instantiate kit cells or the
+SRAM macro.
+
+Cell format
+===========
+
+A cell is eight beats of 64 bits on consecutive cycles with valid high. Beat 0 carries the header
+and beats 1 to 7 carry payload that the element never reads. The header follows the routing tag of
+the report Design of a Gigabit ATM Switch (section 2), which puts a pair of output numbers in each
+cell so that one format serves unicast, copy-by-two and copy-range.
+
+.. list-table:: Header (beat 0)
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63
+     - ``multicast``
+     - 1 for a range copy to every output between ``dest_low`` and ``dest_high``
+   * - 62
+     - ``priority``
+     - 1 for the high-priority queue
+   * - 61:60
+     - reserved
+     - Not checked and passed on unchanged
+   * - 59:48
+     - ``dest_low``
+     - Four base-8 digits, digit k in bits 3k+2 to 3k of the field
+   * - 47:36
+     - ``dest_high``
+     - Upper bound of the range, ignored for unicast
+   * - 35:8
+     - payload
+     - Not interpreted
+   * - 7:0
+     - check
+     - CRC-8 over bits 63:8
+
+The check is CRC-8 with polynomial x^8 + x^2 + x + 1 (0x07), computed over bits 63:8 taken from
+bit 63 first, with an initial value of 0, no reflection and no final inversion. A header of
+``829C37A0ABCDEF09`` (hex) is a correct multicast header with ``dest_low`` 1234 and ``dest_high``
+1572 (octal), and ``40C5000123456792`` is a correct high-priority unicast header to 0305.
+
+Header checks
+-------------
+
+A cell fails its header check, and is discarded, in any of these cases:
+
+1. The check field differs from the CRC of bits 63:8 (both modes).
+2. ``multicast`` is 1 and ``dest_low`` is greater than ``dest_high`` as 12-bit numbers (both
+   modes).
+3. In routing mode only, ``multicast`` is 1 and the digits above the stage digit (digits k+1 to 3)
+   differ between ``dest_low`` and ``dest_high``.
+
+A discarded cell is written to its slot like any other, so that the write crossbar stays on its
+schedule. Its slot is freed at the edge where it would have been staged, its credit returns, and a
+header error is counted. The mode and stage in force at the header check decide the checks and the
+route of a cell.
+
+Cell cycle
+==========
+
+A local phase counter t of three bits, in clk_core, divides time into cell cycles of eight clock
+cycles. The phase of a cycle is the value of t during it. Every bank has one write port and one read
+port, and the two crossbars rotate with the phase so that in every cycle each port reaches a
+different bank:
+
+- Port p writes bank (p + t) mod 8 in a cycle of phase t. Beat 0 of its cell goes to bank 0 in a
+  cycle of phase (8 - p) mod 8 and beat k to bank k, k cycles later.
+- Output o reads bank (o + t) mod 8 in a cycle of phase t. Beat 0 is read in a cycle of phase
+  (8 - o) mod 8.
+
+Every beat of a cell is at the same address of its bank, and that address is the slot number. A
+cell can arrive in any phase, and its beats wait 0 to 7 cycles in the alignment buffer until bank 0
+comes round, the way the skew compensation circuits of the report Design of a Gigabit ATM Switch
+(section 3.1) bring arriving cells into phase with a timing reference common to the whole system.
+
+The fabric distributes that reference as the slot marker ``ingress_slot``. A marker on the pins in
+one cycle means that the cycle after the edge that captures it has phase 0. A marker loads the
+counter only while the element is drained or has not started since a core reset, because a phase
+jump with cells in flight would break both rotations. At any other time a marker at an edge where
+t would not have become 0 anyway is ignored and counted as a slot error.
+
+After a core reset the element has not started. The first marker sets the phase and starts it. If
+no marker arrives within 16 cycles of the reset release, the element starts with its free-running
+phase and counts one slot error. Credits are returned only once the element has started.
+
+Staging and select phases
+-------------------------
+
+Port p stages the head of its descriptor FIFO in cycles of phase (8 - p) mod 8 (its first staging
+phase) and (12 - p) mod 8 (its second), never before the edge that writes the head's bank 0. A
+staging takes effect at the edge that ends the cycle, and a staged descriptor can be selected from
+the next cycle on. In a cycle of phase t the ports at their first and second staging phases are
+(8 - t) mod 8 and (12 - t) mod 8, so at most two descriptors are staged in any cycle.
+
+Output o selects in the cycle of phase (8 - o) mod 8, so exactly one output selects in each cycle.
+The select drives the read address of bank 0 combinationally, and beats 1 to 7 use the registered
+slot. Each port and each output therefore runs the loop of allocate, enqueue, select and free once
+per cell cycle, with at most two enqueues and one select in any cycle.
+
+Pipeline and latency
+====================
+
+Latency is counted at the pins. Beat 0 is on the west pins in the cycle before edge 0, at which the
+input register captures it. The specification's limit of 18 cycles is met when beat 0 is on the
+east pins no later than the cycle after edge 17, so the egress register must load it by edge 17.
+W is the edge at which bank 0 is written, S the edge at which the descriptor is staged and R the
+edge at which bank 0 is read.
+
+.. list-table:: Edges of one uncontended cell
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Edge
+     - Step
+   * - 0
+     - Beat 0 in the input register at the west edge
+   * - 1
+     - Header check and route mask registered. The port already holds a prefetched free slot
+   * - W
+     - Bank 0 written from the input register or the alignment buffer through the write crossbar,
+       with no register in between. W is 1 to 8, set by the arrival phase
+   * - S
+     - Descriptor staged. S = W when W is 2 to 8. When W is 1 the descriptor is not ready at
+       edge 1, and S = 5 at the port's second staging phase
+   * - R - 1 to R
+     - Select for the output, combinational from the queue heads into bank 0's read address
+       through the rotation mux
+   * - R
+     - Bank 0 read, with R at the output's select phase and S + 1 <= R <= S + 8
+   * - R + 1
+     - Beat 0 in the egress register and on the east pins
+
+With W from 2 to 8, R is at most W + 8 = 16. With W = 1, R is at most 13. The egress register
+therefore loads beat 0 by edge 17 in every case, and the worst uncontended latency is 18 cycles at
+the pins in both rate modes. The worst case is port 0 to output 0 with beat 0 captured so that the
+next cycle has phase 1: bank 0 is written at edge 8, read at edge 16, and beat 0 leaves in the
+cycle after edge 17. A cell is uncontended when, at its select, the output's queues hold nothing
+ahead of it, the output has a downstream credit and hold is clear.
+
+No register can be added between the input register and the SRAM write pins, between the queue
+heads and the SRAM read address, or between the SRAM read pins and the egress register. Beat k is
+written at W + k and read at R + k with R > S >= W, so a cell is never read before it is written.
+
+Slots and credits
+=================
+
+The buffer holds 128 slots and each input may hold at most its credit limit (0 to 16) of them, so
+the eight inputs together never need more slots than exist. For each input p the slot manager
+keeps two counts:
+
+- ``held``, the cells of input p in the buffer, counted from their acceptance to the free of
+  their slot.
+- ``upstream``, the credits that the upstream neighbor holds for input p, counted up for each
+  credit pulse sent and down for each cell that arrives with a credit.
+
+A cell whose beat 0 arrives while ``upstream`` is 0 is a credit violation. It is dropped, nothing
+is written, the violation is counted and no credit is returned. Every other cell is accepted.
+
+Input p sends a credit pulse (one cycle high, at most one per cycle) while all of these hold:
+
+- the element has started,
+- ``held`` + ``upstream`` is less than the input's credit limit,
+- the port holds a prefetched free slot, or ``upstream`` is at least 1.
+
+A raise of the limit therefore returns exactly the difference. A lower limit holds back returns
+until ``held`` + ``upstream`` fits it, and cells sent on credits that were given earlier are
+accepted (with the one exception after two quick cuts described under Framing), as the flow control
+of the report Design of a Gigabit ATM Switch (section 2) requires of a network without internal
+loss. Several slots of one input can be freed in one cycle (one select and two discards at most).
+Each free lowers ``held``, and the credits go out one per cycle afterwards.
+
+Each port prefetches one free slot, and requests one only while ``upstream`` is at least 1, ``held``
++ ``upstream`` is less than the limit, or a cell owes its slot (see Framing). The claim of an input
+on the buffer, ``held`` plus the larger of ``upstream`` and its prefetched slot (0 or 1), then never
+exceeds 16. The eight claims fit in the 128 slots, so a cell that arrives with a credit always finds
+a slot. The allocator grants up to two slots per cycle, with a find-first from the bottom and one
+from the top of the free bitmap. A served port does not ask again until it has used its slot, so
+every port is served within four cycles, well inside a cell cycle.
+
+The credit resynchronization command of input p sets ``upstream`` to 0, and the port then returns
+its limit less ``held`` by the rule above. It serves a link whose upstream element has just been
+reset and holds no credit.
+
+Reference counts and slot reuse
+-------------------------------
+
+The staging of a descriptor sets the reference count of its slot to the number of marked outputs (1
+to 8). Each select lowers the count, and the select of the last copy frees the slot, as the buffer
+control of the report Design of a Gigabit ATM Switch (section 3.2) returns a row only after every
+selected output has taken the cell. The select is registered at the edge R that reads bank 0, the
+count falls in the cycle after it, and the last copy sets the slot's bit in the free bitmap at edge
+R + 1 and lowers ``held`` of the slot's input one edge later. The slot can be granted in the next
+cycle, so a slot freed in one cell cycle is allocatable in the next, and its new cell writes bank 0
+no earlier than edge R + 3. Writes and reads advance one bank per cycle, so a write never meets a
+read of the same address. A discarded cell is freed one edge after its staging edge, at S + 1 >= W +
+1, and its own remaining writes (edges W + 1 to W + 7) stay ahead of the next cell's writes to the
+slot for the same reason.
+
+Downstream credits
+------------------
+
+Each output keeps a downstream credit count. It is 0 after a core reset, rises by one for each
+egress credit pulse and falls by one for each select, and it never exceeds ``DOWNSTREAM_LIMIT``
+(0 to 16, 16 after reset). In a cycle with both, the count becomes min(count + pulse - select,
+limit). A select needs a count of at least 1. The cap lets a neighbor that returns its initial
+credits after its own reset set the count right instead of adding to a stale one.
+
+Queues, staging and order
+=========================
+
+Each output has two pointer queues, high and low priority, of ``QUEUE_DEPTH`` entries each.
+``QUEUE_DEPTH`` is smaller than the 128 cells that can wait for one output, so a descriptor whose
+queue is full waits in its port's descriptor FIFO. The FIFO has 16 entries, the most cells that one
+input can hold, so it never overflows.
+
+- A descriptor enters its port's FIFO at edge 1 and is staged only from the head, so the
+  descriptors of one port are staged in the order in which their cells arrived.
+- A head is staged only when every marked queue has room and none is reserved for another port.
+  All copies of a multicast head are enqueued at the same edge.
+- The two stagings of one cycle come from one port of 0 to 3 and one port of 4 to 7. The port of 0
+  to 3 goes first. When they need more room in one queue than it has, the first stages and the
+  second waits, and two stagings into one queue at the same edge are written in that order. Queues
+  reserved by the token holder are closed to both unless one of them holds the token.
+- The select takes the head of the high queue, or else the head of the low queue. A descriptor
+  enqueued into an empty queue is at its head in the next cycle, through a bypass around the queue
+  storage, so an empty queue adds no cycle to the latency.
+- A select and the stagings of the same cycle do not interact. The select sees the queues as they
+  were at the start of the cycle.
+
+Cells of one input to one output with one priority leave in the order in which they arrived,
+because each input's FIFO, each queue and the bypasses keep order. A high-priority cell may pass a
+low-priority one of the same input, and cells of different inputs have no order between them.
+
+Reservation token
+-----------------
+
+A port whose head cannot be staged (some marked queue is full or reserved by another port) sets a
+waiting flag. One token passes in round-robin order among the waiting ports. While a port holds
+the token, the marked queues of its head are reserved for it, and no other port may enqueue into
+them. The token moves to the next waiting port in port order once the holder has staged its head
+or is not waiting. A head in distribution mode reserves nothing, because it has no fixed queue.
+Each queue gains one entry per cell cycle while its output has credit and hold is clear, so a
+multicast head that needs several full queues is staged within a bounded time instead of losing
+every freed entry to unicast cells.
+
+Routing and copy
+================
+
+``CONTROL.stage`` holds k, the digit of the destination that this element uses. The fabric's first
+routing stage uses digit 3 and its last digit 0, as the routing stages of the Beneš network in the
+report Design of a Gigabit ATM Switch (section 2.1) take successive base-8 digits of the output
+number.
+
+In routing mode a unicast cell goes to output digit_k(``dest_low``) with its header unchanged. A
+multicast cell goes to every output j with digit_k(``dest_low``) <= j <= digit_k(``dest_high``),
+since its higher digits agree by the third header check. This is the copy-range option of the same
+section. Each copy leaves with its range narrowed to output j's subtree, as the broadcast banyan
+network rewrites each replica's addresses to the half that it serves (Multicast ATM Switches:
+Survey and Performance Evaluation, section 2.3.4):
+
+- ``dest_low`` is kept for the copy to digit_k(``dest_low``). For any other j it is ``dest_low``
+  with digit k set to j and the digits below k set to 0.
+- ``dest_high`` is kept for the copy to digit_k(``dest_high``). For any other j it is ``dest_high``
+  with digit k set to j and the digits below k set to 7.
+- The check field is recomputed over the new bits 63:8. All other bits are unchanged.
+
+.. list-table:: Copies of the multicast header 829C37A0ABCDEF09 at stage 2
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - Output
+     - ``dest_low``
+     - ``dest_high``
+     - Header leaving the output
+   * - 2
+     - 1234
+     - 1277
+     - ``829C2BF0ABCDEF51``
+   * - 3
+     - 1300
+     - 1377
+     - ``82C02FF0ABCDEFDD``
+   * - 4
+     - 1400
+     - 1477
+     - ``830033F0ABCDEF3C``
+   * - 5
+     - 1500
+     - 1572
+     - ``834037A0ABCDEF39``
+
+In distribution mode every cell, multicast or not, goes as one unchanged copy to the output with
+the fewest queued descriptors, counting both queues of each output and every descriptor staged
+before. Ties go to the lowest output number. Of the two ports that stage in one cycle, the port of 0
+to 3 chooses first and the other counts its choice, so cells that arrive together spread over the
+outputs. A cell whose chosen queue has no room waits and chooses again at its next staging
+chance. Distribution in the first stages of the network balances the load on every
+internal link (Design of a Gigabit ATM Switch, section 2.1). The third header check does not apply
+there, because a wide range is split only in the routing stages.
+
+Framing
+=======
+
+An ingress port is armed once it has seen valid low for at least one cycle after the element has
+started. While not armed it ignores every beat, consumes no credit and counts nothing, so a link
+that was mid-cell when a reset ended cannot be framed wrongly.
+
+An armed port counts beats from 0 to 7 while valid is high. Eight consecutive valid beats make a
+cell, and a ninth valid beat is beat 0 of the next cell. If valid falls after beat 0 and before beat
+7, the cell is cut short. A frame error is counted and the beat count restarts at 0. A cut cell
+whose descriptor has not been staged is discarded (slot freed, credit returned). A cut cell already
+staged is sent in full, and its beats after the cut carry undefined data. A cut is counted whatever
+other error the cell has.
+
+A cell may start in the cycle after a cut, before the port has prefetched its next slot. Such a cell
+is accepted and owes its slot. The port asks for one at once, and the grant, which takes at most
+four cycles, comes before the cell's bank 0 write, which is at least seven cycles after the previous
+cell took the port's slot. A second cell that starts while the port still owes a slot, which takes
+two cuts on one port within about four cycles while every port is refilling, is dropped. Its credit
+is returned and it counts as a frame error.
+
+``CELLS_IN`` counts a cell at its header check when it was accepted and its header passed, so a
+cell cut short later stays counted there.
+
+Hold, drain and the rate switch
+===============================
+
+``CONTROL.hold`` makes the element finish the cells that it is sending and start no new select.
+Cells keep arriving and credits keep returning while hold is set. ``STATUS.drained`` is 1 when hold
+is set, every egress port is idle, every input owes no credit (``held`` + ``upstream`` is at least
+its limit), and no ingress valid beat and no egress credit pulse has been seen for 16 cycles. The
+credit condition keeps a pulse owed after the last free from reaching a neighbor whose clock has
+already stopped. Cells can stay in the buffer through a switch.
+
+A write to ``SWITCH`` is accepted only while hold and drained are both 1. An accepted write
+latches the target rate in the clock mux, and ``STATUS.switch_pending`` is 1 until the mux reports
+the new source active. A command for the rate already active is accepted and changes nothing. A
+valid beat or egress credit pulse seen while a switch is pending counts one switch error for each
+cycle in which any is seen. The fabric-wide sequence, which also stops the fabric's external
+sources and sinks, is in ``doc/integration.rst``.
+
+Clock mux
+---------
+
+``se_clock_mux`` has one ICG clock gate for each source, each with an enable from a two-flop
+synchronizer in its own clock domain. The fast side requests its enable while the latched rate is
+full and the slow enable is off, and the slow side while the rate is reduced and the fast enable is
+off, so each side turns on only after it has seen the other side off through its own synchronizer.
+An OR cell joins the two gated clocks, and a final test mux cell (an AO22 with an inverter, since
+ASAP7 has no clock mux cell) passes ``scan_clk`` when ``test_mode`` is 1. The gates latch their
+enables while their clock is low, so each gate passes only whole pulses, and clk_core has no high
+or low phase shorter than the half period of the faster clock (500 ps). The gates' test enables are
+tied off, because opening both at once would OR the two clocks.
+
+A switch takes, from the clk_core edge that latches the command:
+
+- up to three cycles of the old clock for its gate to close (two synchronizer edges and the gate
+  latch),
+- up to four cycles of the new clock for its gate to open (two synchronizer edges, the latch and the
+  first whole pulse),
+- two cycles of the new clk_core for the active rate to be seen in clk_core.
+
+That is about 11 ns from full to reduced rate and 10 ns back, or at most 9 slow-clock cycles,
+within the specification's 16.
+
+Clocking
+========
+
+Four clocks enter on the north edge. clk_core is generated at the mux output in every mode, with
+that mode's source as master.
+
+.. list-table:: Clocks and modes
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk_fast``
+     - 1.0 ns
+     - Source of clk_core in mode ``full``, and the fast side of the mux
+   * - ``clk_slow``
+     - 1.3333 ns
+     - Source of clk_core in mode ``reduced``, and the slow side of the mux
+   * - ``apb_clk``
+     - 10 ns
+     - APB slave and its side of the bridge, in every mode
+   * - ``scan_clk``
+     - 10 ns
+     - Source of clk_core in mode ``shift`` only, through the test mux
+   * - ``clk_core``
+     - that of its source
+     - Every datapath and control register, clock gate and SRAM clock pin
+
+The mux, its synchronizers and the clock pins sit at the middle of the north edge, with SLVT cells
+in the clock path. One tree is built from the mux output to every clk_core sink, so the skew is the
+same in both rate modes. The clock gate, OR cell and test mux take about 95 ps in SLVT (about 150 ps
+in RVT), so the tree is built for 325 ps from the mux output, and the specification's limits of 350
+ps from the mux and 420 ps from the pins both hold. The port clock gates sit at the first branch
+level, where each replaces a buffer, and skew stays within 80 ps. Port registers stand at the pins
+and within 30 ps of the mean clock arrival, because port budgets count from the mean arrival at the
+registers. A first clock-tree trial on the placed design at full rate gave 67 to 77 ps through the
+mux, 153 to 197 ps from the mux output and 54 ps of skew, inside these limits.
+
+Clock domain crossings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Crossing
+     - Scheme
+     - Reason the timing exception is safe
+   * - APB request into clk_core
+     - four-phase request through ``se_sync``
+     - The APB master holds address, data and write stable until ``apb_pready``, so the core samples
+       them at least two edges after they settle
+   * - Acknowledge, read data and error into apb_clk
+     - acknowledge through ``se_sync``
+     - The core holds read data and error until the request falls
+   * - Core reset into apb_clk
+     - ``se_reset_sync``
+     - Asserted asynchronously, released on two apb_clk edges
+   * - Latched rate into clk_fast and clk_slow
+     - ``se_sync`` per side, cross-coupled
+     - The rate register changes only while the element is drained, and each side acts on the
+       other's enable only after two edges
+   * - Slow enable into clk_core
+     - ``se_sync``
+     - Status only, read as ``STATUS.active_rate``
+
+Each data path of a crossing is bounded by a maximum delay of 1.0 ns without clock latency, and its
+hold check is removed, with the reason written beside the constraint.
+
+Resets
+======
+
+``core_reset_n`` resets the clk_core logic and ``apb_reset_n`` the APB slave and its side of the
+bridge. Both are asynchronous and active low. Each reset synchronizer asserts at once and releases
+on the second edge of its clock, and ``test_mode`` holds it released. Only the reset synchronizers
+and the mux control flops have an asynchronous clear. Every other flop has a synchronous reset from
+a synchronized reset, or none, because ASAP7 has no scan flop with an asynchronous reset.
+
+.. list-table:: What a reset does
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Reset
+     - Effect
+   * - ``core_reset_n`` alone
+     - Buffered cells and queues are discarded, configuration returns to its defaults, counters
+       clear, downstream credit counts and upstream counts are 0, and the element waits for a
+       marker before it starts. No credit pulse and no egress valid is driven while in reset, and
+       an egress port stops at once in the middle of a cell. APB accesses answer with PSLVERR.
+       The clock mux keeps the active rate, because the neighbors stay at that rate.
+   * - ``apb_reset_n`` alone
+     - Only the APB slave and its bridge state reset. The core keeps running with its
+       configuration, and no APB transfer completes until the slave is out of reset.
+   * - Both (power-on)
+     - As both of the above, and the clock mux also returns to full rate. Its reset turns both
+       gates off, and the fast side is enabled through the normal handshake, so no short phase
+       appears.
+
+No port accepts a transfer while the logic behind it is in reset. A neighbor's cell that meets an
+ingress port in reset is lost, and the lone-reset sequence in ``doc/integration.rst`` holds the
+neighbors so that none is sent. While ``core_reset_n`` is low clk_core keeps running (after power-on
+it starts when the mux enables the fast side), so the synchronous resets take effect.
+
+Scan and clock gating
+=====================
+
+All flops are scanned in 16 chains, with ``scan_clk`` reaching clk_core through the mux test input
+in mode ``shift``. Chains 0 to 14 hold the clk_core flops, about 870 each, cut into 15 strips from
+west to east. Each chain runs south in the west half of its strip and back north in the east half,
+so both of its ends are near its pins on the north edge. Chain 15 holds the 62 APB-domain flops and
+shifts on ``apb_clk``. The mux control flops and the reset synchronizer flops are left
+out, because they must reset and hold while clk_core is stopped and they set the clock that scan
+itself uses.
+
+The clock gates (``se_clock_gate`` on ICGx1_ASAP7_75t_R, test enable on ``scan_enable``) stop each
+ingress port's input register and alignment buffer while valid is low on its pin and the buffer is
+empty, and each egress data register while its port is idle. Valid and framing state are never
+gated.
+
+Floorplan
+=========
+
+The floorplan script derives the outline from the synthesized netlist, so the figures below, from
+the synthesis at ``QUEUE_DEPTH`` 16, follow each new netlist.
+
+.. list-table:: Area at the floorplan
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area
+   * - About 73,000 standard cells, 14,000 of them flops
+     - 9,808 um2
+   * - Eight macros of 8.36 by 33.6 um
+     - 2,247 um2
+   * - Cells and macros
+     - 12,055 um2
+
+At the starting utilization of 53% the core needs 12,055 / 0.53 = 22,745 um2. With the required
+aspect of 1.3:1, longer east-west, the width is the square root of 22,745 x 1.3, or 172.0 um, and
+the height 132.3 um. Rounded up to whole sites (0.054 um) and an even number of rows (0.27 um), the
+core is 171.99 by 132.30 um (3,185 sites by 490 rows, 22,754 um2, 53.0%). The die adds a margin of
+2.16 um (eight rows) on each side and measures 176.31 by 136.62 um. With taps, port buffers and
+repair buffers the layout holds about 82,000 placed instances. The scan swap after the
+floorplan replaces each flop (DFFHQNx1, 0.2916 um2) by a scan flop (SDFHx1, 0.3645 um2), and with
+the buffers of global placement the utilization reaches 59%, and 60% after timing repair.
+
+The macros have their pins on one long edge, on M4, and obstruct M1 to M4. They stand in the middle
+of the core in two rows of two pairs. In each pair the left macro is flipped (MY) and the right one
+unflipped (R0), so both face a shared pin channel of 10 um between them, which holds the read
+address muxes and the hold buffers. The pairs are 1.7 um apart, back to back with no rows between
+them, and the rows 6.5 um, before the macros are snapped to the site and track grids. Every macro
+has a halo of 1.08 um. The array is 2 x 26.7 + 1.7 = 55.2 um wide and 2 x 33.6 + 6.5 = 73.7 um tall.
+Centred, it leaves west and east bands 58.4 um wide and north and south bands 29.3 um tall.
+
+::
+
+                   north: clock pins and mux, APB, scan, resets
+    +------------+-------------------------------------------+------------+
+    | ingress 0  |  slot manager, rate control, registers    | egress 0   |
+    |    ...     |  [MY b0 | ch | R0 b1]  [MY b2 | ch | R0 b3] |    ...     |
+    | alignment  |  [MY b4 | ch | R0 b5]  [MY b6 | ch | R0 b7] | read xbar  |
+    | write xbar |  output scheduler and its queues          | rewrite    |
+    | ingress 7  |                                           | egress 7   |
+    +------------+-------------------------------------------+------------+
+
+.. list-table:: Placement of the units
+   :header-rows: 1
+   :widths: 40 18 42
+
+   * - Unit
+     - Flops
+     - Region
+   * - Ingress ports and write crossbar
+     - 7,200
+     - West band, ports in order from north to south
+   * - Egress ports, read crossbar and rewrite
+     - 552
+     - East band, ports in order from north to south
+   * - Output scheduler and its queues
+     - 2,339
+     - South band and the south of the east band
+   * - Slot manager
+     - 1,435
+     - North band
+   * - Registers, counters and bridge
+     - 1,572
+     - North band and the north of the east band
+
+The ingress ports hold more than half of the flops, mostly in their alignment buffers and
+descriptor FIFOs, and fill the west band at about 60%. The east band has room to spare, so the
+queues of the output scheduler spread into it next to the egress ports that read them.
+
+Pins
+----
+
+.. list-table:: Pins per edge
+   :header-rows: 1
+   :widths: 14 12 10 64
+
+   * - Edge
+     - Pins
+     - Layer
+     - Contents
+   * - West
+     - 529
+     - M4
+     - 8 x 64 data, 8 valid, 8 credit, 1 slot marker
+   * - East
+     - 528
+     - M4
+     - 8 x 64 data, 8 valid, 8 credit
+   * - North
+     - 128
+     - M5
+     - 54 APB inputs, 34 APB outputs, 4 clocks, 2 resets, 32 scan data, scan enable, test mode
+
+The west pins are spread evenly over the 132 um of the core's height, 0.250 um apart or five M4
+tracks (48 nm pitch) each, in port order from north to south with the slot marker at the north
+end. The east edge is laid out the same way. On the north edge the clock pins, the core reset and
+the test mode pin stand at the middle above the mux, 1.92 um apart. The APB inputs, APB reset and
+the pins of scan chain 15 are to their west and the APB outputs and scan enable to their east, 0.48
+um apart. The scan pins of chains 0 to 14 stand in pairs above the middle of their chains' strips.
+
+Wire crossings
+--------------
+
+Every bank meets every port in each cycle, so 512 bits of write data cross from the west band into
+the array and 512 bits of read data cross out to the east band. Over the macros M6 is the only
+horizontal signal layer. A macro row is 33.6 um tall and has 525 M6 tracks (64 nm pitch), of which
+the M6 straps take about 70, leaving about 450. The busiest point is the west macro of each row,
+which the write data of both pairs in the row crosses (256 bits and about 16 address and enable
+wires, 60% of the free tracks), and by symmetry the east macro of each row for the read data. The
+bands north and south of the array and the gap between the rows take whatever does not cross the
+macros.
+
+Power grid
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Layer
+     - Pitch
+     - Use
+   * - M1, M2
+     - 0.27 um
+     - Rails along the standard-cell rows
+   * - M5
+     - 5.4 um
+     - Vertical straps, at 2.7 um over the macros, where they also join the macros' M4 supply bars
+   * - M6
+     - 5.4 um
+     - Horizontal straps
+   * - M7
+     - 21.6 um
+     - Coarse vertical straps that join M6 to M8, since M6 and M8 are both horizontal
+   * - M8
+     - 21.6 um
+     - Horizontal straps
+   * - M9
+     - 21.6 um
+     - Vertical straps, which are the block's supply pins
+
+Signals stay on M2 to M7. The M5 pitch over the macros gives each 8.36 um wide macro three straps
+of each net.
+
+The static IR drop limit of 2% per rail (12.6 mV at 0.63 V) is the block's own, measured from its
+M9 supply pins with 3 mW in each SRAM and the workload's power in the cells. The chip's grid adds
+its own drop to the block's pins, and ``doc/integration.rst`` states the feed that the block
+assumes. The drop is shared about evenly between the stack from M9 down to M5 and the rails with
+their straps.
+
+Timing budgets at SS
+====================
+
+Budgets are for mode ``full`` (1,000 ps, 30 ps setup uncertainty) at SS, 0.63 V and 100 C, which
+binds every internal path. Cells and nets carry a 5% derate and the SRAM 10%. Mode ``reduced`` has
+1,333 ps with 40 ps of uncertainty. Hold is checked at FF as well. The SRAM macro has a typical view
+only, so every figure on an SRAM path is an estimate. The kit's own ratio of SS to TT delay (about
+1.45) puts the read at about 310 ps, against 218 ps in the typical view.
+
+.. list-table:: Internal paths (ps)
+   :header-rows: 1
+   :widths: 38 46 16
+
+   * - Path
+     - Allocation
+     - Total
+   * - SRAM read to egress register
+     - read 310 (estimate), read crossbar 100, rewrite and check update 250, wire 60, setup 30,
+       uncertainty 30
+     - 780
+   * - Input register or alignment buffer to SRAM write pins
+     - clock to output 60, alignment select 40, write crossbar 100, up to 160 um of buffered wire
+       200, SRAM setup 72 (estimate), uncertainty 30
+     - 502
+   * - Queue heads through the select to the bank 0 read address
+     - clock to output 60, queue head (QUEUE_DEPTH to 1) 150, priority and credit 60, rotation mux
+       80, wire 80, SRAM setup 72 (estimate), uncertainty 30
+     - 532
+   * - Descriptor FIFO head through the room, reservation and precedence checks to the queue write
+     - clock to output 60, room and reservation of the marked queues 200, precedence of the two
+       stagings 100, queue write enable and data 120, setup 30, uncertainty 30
+     - 540
+   * - Select to reference count and free bitmap
+     - clock to output 60, slot decode 80, decrement and zero test 120, bitmap 40, setup 30,
+       uncertainty 30
+     - 360
+   * - Free bitmap to granted slot
+     - clock to output 60, find-first over 128 bits from both ends 250, grant 100, setup 30,
+       uncertainty 30
+     - 470
+
+.. list-table:: Ports and clock (ps, full rate)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Path
+     - Budget
+   * - West pin to input register
+     - 600 (input delay 40%)
+   * - Ingress credit register to west pin
+     - 550 (output delay 45%)
+   * - Egress register to east pin
+     - 500 (output delay 50%)
+   * - East credit pin to register
+     - 550 (input delay 45%)
+   * - APB pins
+     - 5,000 each way (50% of apb_clk)
+   * - Clock pin to mux output
+     - 95
+   * - Mux output to registers
+     - 325
+
+Port budgets count from the mean clock arrival at the port registers.
+
+Sizing parameter
+================
+
+``QUEUE_DEPTH`` sets the entries in each of the 16 pointer queues. It moves the size more than any
+other choice and does not limit throughput, since a full queue only makes descriptors wait in their
+FIFOs. The plan was 32 entries, and any value from 16 to 40 is allowed.
+
+.. list-table:: Trial synthesis at SS
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``QUEUE_DEPTH``
+     - Cells
+     - Flops
+   * - 32
+     - 73,644
+     - 15,012
+   * - 16
+     - 65,438
+     - 13,188
+   * - 16, later RTL
+     - 73,048
+     - 14,022
+
+Each entry costs about 114 flops (16 queues of a 7-bit slot pointer) and 510 cells. No value in the
+allowed range comes near the planned 50,000 placed instances, and 16 comes nearest.
+
+**Chosen value:** ``QUEUE_DEPTH`` = 16, from trial synthesis.
+
+Protocol models
+===============
+
+The credit, staging and reservation rules were model-checked before their RTL was written. The
+models, what they check and what they leave out are described in ``doc/protocol.rst``. Two of their
+results are part of this specification. Order is kept per input, output and priority, and a link
+that runs below the default credit limit needs a credit resynchronization of the reset element's own
+inputs after a lone reset, which the sequences in ``doc/integration.rst`` include.
