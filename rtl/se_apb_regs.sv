@@ -60,6 +60,21 @@ module se_apb_regs (
     APB_DRAIN
   } apb_state_t;
 
+  typedef struct packed {
+    logic       id;
+    logic       control;
+    logic       status;
+    logic       switch_command;
+    logic       downstream_limit;
+    logic       resync;
+    logic       credit_limit;
+    logic       credit_state;
+    logic       counter;
+    logic       error;
+    logic [2:0] port;
+    logic [5:0] counter_index;
+  } selection_t;
+
   // apb side
   logic        apb_reset_sync_n;
   logic        core_running;
@@ -75,6 +90,7 @@ module se_apb_regs (
   logic        request_seen;
   logic        armed;
   logic        busy;
+  logic        executing;
   logic        acknowledge;
   logic [11:0] access_address;
   logic        access_write;
@@ -106,12 +122,15 @@ module se_apb_regs (
   logic        access_error;
   logic        write_done;
   logic [5:0]  counter_index;
+  selection_t  selection;
   logic [31:0] read_value;
 
   // registers and counters
   logic [4:0]          credit_limit [8];
   logic [COUNTERS-1:0] counter_event;
   logic [COUNTERS-1:0] counter_clear;
+  logic [COUNTERS-1:0] counter_low_full;
+  logic [COUNTERS-1:0] counter_full;
   logic [31:0]         counter [COUNTERS];
 
   se_reset_sync u_apb_reset (
@@ -218,14 +237,16 @@ module se_apb_regs (
     if (!core_reset_n) begin
       armed <= 1'b0;
       busy <= 1'b0;
+      executing <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
       // a request still high from before the reset is never served
       if (!request_seen) begin
         armed <= 1'b1;
       end
-      busy <= armed && request_seen && !acknowledge && !busy;
-      if (busy) begin
+      busy <= armed && request_seen && !acknowledge && !busy && !executing;
+      executing <= busy;
+      if (executing) begin
         acknowledge <= 1'b1;
       end else if (!request_seen) begin
         acknowledge <= 1'b0;
@@ -234,7 +255,7 @@ module se_apb_regs (
   end
 
   always_ff @(posedge clk_core) begin
-    if (armed && request_seen && !acknowledge && !busy) begin
+    if (armed && request_seen && !acknowledge && !busy && !executing) begin
       access_address <= request_address;
       access_write <= request_write;
       access_data <= request_data;
@@ -264,7 +285,7 @@ module se_apb_regs (
   assign limit_too_large = (is_credit_limit || is_downstream_limit) && access_data[4:0] > 5'd16;
   assign switch_refused = is_switch && !(cfg_hold && st_drained);
   assign access_error = !mapped || access_write && (read_only || !access_strobe_full || limit_too_large || switch_refused);
-  assign write_done = busy && access_write && !access_error;
+  assign write_done = executing && access_write && !selection.error;
 
   always_comb begin
     if (is_slot_errors) begin
@@ -276,26 +297,44 @@ module se_apb_regs (
     end
   end
 
+  // decode registered, so that the read multiplexer starts from flops
+  always_ff @(posedge clk_core) begin
+    if (busy) begin
+      selection.id <= is_id;
+      selection.control <= is_control;
+      selection.status <= is_status;
+      selection.switch_command <= is_switch;
+      selection.downstream_limit <= is_downstream_limit;
+      selection.resync <= is_resync;
+      selection.credit_limit <= is_credit_limit;
+      selection.credit_state <= is_credit_state;
+      selection.counter <= is_counter;
+      selection.error <= access_error;
+      selection.port <= port;
+      selection.counter_index <= counter_index;
+    end
+  end
+
   always_comb begin
     read_value = '0;
-    if (is_id) begin
+    if (selection.id) begin
       read_value = ID_VALUE;
-    end else if (is_control) begin
+    end else if (selection.control) begin
       read_value[1:0] = cfg_stage;
       read_value[4] = cfg_distribution;
       read_value[8] = cfg_hold;
-    end else if (is_status) begin
+    end else if (selection.status) begin
       read_value[3:0] = {st_started, st_switch_pending, st_active_rate, st_drained};
-    end else if (is_downstream_limit) begin
+    end else if (selection.downstream_limit) begin
       read_value[4:0] = cfg_downstream_limit;
-    end else if (is_credit_limit) begin
-      read_value[4:0] = credit_limit[port];
-    end else if (is_credit_state) begin
-      read_value[4:0] = st_held[5*port +: 5];
-      read_value[12:8] = st_upstream[5*port +: 5];
-    end else if (is_counter) begin
+    end else if (selection.credit_limit) begin
+      read_value[4:0] = credit_limit[selection.port];
+    end else if (selection.credit_state) begin
+      read_value[4:0] = st_held[5*selection.port +: 5];
+      read_value[12:8] = st_upstream[5*selection.port +: 5];
+    end else if (selection.counter) begin
       for (int index = 0; index < COUNTERS; index++) begin
-        if (counter_index == 6'(index)) begin
+        if (selection.counter_index == 6'(index)) begin
           read_value = counter[index];
         end
       end
@@ -303,9 +342,9 @@ module se_apb_regs (
   end
 
   always_ff @(posedge clk_core) begin
-    if (busy) begin
-      response_error <= access_error;
-      response_data <= access_error || access_write ? 32'd0 : read_value;
+    if (executing) begin
+      response_error <= selection.error;
+      response_data <= selection.error || access_write ? 32'd0 : read_value;
     end
   end
 
@@ -320,16 +359,16 @@ module se_apb_regs (
         credit_limit[p] <= 5'd16;
       end
     end else if (write_done) begin
-      if (is_control) begin
+      if (selection.control) begin
         cfg_stage <= access_data[1:0];
         cfg_distribution <= access_data[4];
         cfg_hold <= access_data[8];
       end
-      if (is_downstream_limit) begin
+      if (selection.downstream_limit) begin
         cfg_downstream_limit <= access_data[4:0];
       end
-      if (is_credit_limit) begin
-        credit_limit[port] <= access_data[4:0];
+      if (selection.credit_limit) begin
+        credit_limit[selection.port] <= access_data[4:0];
       end
     end
   end
@@ -345,9 +384,9 @@ module se_apb_regs (
       cmd_switch <= 1'b0;
       cmd_switch_rate <= 1'b0;
     end else begin
-      cmd_resync <= write_done && is_resync ? access_data[7:0] : 8'd0;
-      cmd_switch <= write_done && is_switch;
-      if (write_done && is_switch) begin
+      cmd_resync <= write_done && selection.resync ? access_data[7:0] : 8'd0;
+      cmd_switch <= write_done && selection.switch_command;
+      if (write_done && selection.switch_command) begin
         cmd_switch_rate <= access_data[0];
       end
     end
@@ -363,9 +402,11 @@ module se_apb_regs (
     end
   end
 
-  always_comb begin
+  // the clear is registered, and each count runs as two 16-bit halves whose carry and full state are kept as
+  // flags, so that no 32-bit carry chain or compare sits between two counter registers
+  always_ff @(posedge clk_core) begin
     for (int index = 0; index < COUNTERS; index++) begin
-      counter_clear[index] = write_done && is_counter && counter_index == 6'(index);
+      counter_clear[index] <= core_reset_n && write_done && selection.counter && selection.counter_index == 6'(index);
     end
   end
 
@@ -373,8 +414,13 @@ module se_apb_regs (
     always_ff @(posedge clk_core) begin
       if (!core_reset_n || counter_clear[index]) begin
         counter[index] <= '0;
-      end else if (counter_event[index] && counter[index] != '1) begin
-        counter[index] <= counter[index] + 32'd1;
+        counter_low_full[index] <= 1'b0;
+        counter_full[index] <= 1'b0;
+      end else if (counter_event[index] && !counter_full[index]) begin
+        counter[index][15:0] <= counter[index][15:0] + 16'd1;
+        counter[index][31:16] <= counter[index][31:16] + 16'(counter_low_full[index]);
+        counter_low_full[index] <= counter[index][15:0] == 16'hFFFE;
+        counter_full[index] <= counter[index] == 32'hFFFF_FFFE;
       end
     end
   end

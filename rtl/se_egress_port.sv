@@ -7,7 +7,7 @@ module se_egress_port
   input  logic        reset_n,
   input  logic        scan_enable,
   input  logic        copy_load,
-  input  logic [2:0]  copy,
+  input  logic [8:0]  copy,
   input  logic        start,
   input  logic [63:0] read_data,
   output logic [63:0] egress_data,
@@ -20,19 +20,14 @@ module se_egress_port
   logic        rewrite;
   logic [3:0]  digit_at;
   logic [3:0]  digit_below;
+  logic        at_low_end;
+  logic        at_high_end;
   logic        loading;
   logic [2:0]  remaining;
   logic [11:0] low;
   logic [11:0] high;
   logic [11:0] new_low;
   logic [11:0] new_high;
-  logic [2:0]  low_digit;
-  logic [2:0]  high_digit;
-  logic        keep_low;
-  logic        keep_high;
-  logic [23:0] changed_at;
-  logic [11:0] changed_low;
-  logic [11:0] changed_high;
   logic [7:0]  check_at;
   logic [7:0]  check_low;
   logic [7:0]  check_high;
@@ -59,41 +54,32 @@ module se_egress_port
     end
   end
 
-  // rewrite data of this output's copy, decoded at the select edge so that it waits for the read data
+  // rewrite data of this output's copy, decoded at the select edge so that it waits for the read data:
+  // the stage digit, and whether this output is the low or the high end of the range
   always_ff @(posedge clock) begin
     if (copy_load) begin
-      rewrite <= copy[2];
+      rewrite <= copy[8];
+      at_low_end <= copy[5:3] == 3'(OUTPUT);
+      at_high_end <= copy[2:0] == 3'(OUTPUT);
       for (int i = 0; i < 4; i++) begin
-        digit_at[i] <= copy[1:0] == 2'(i);
-        digit_below[i] <= 2'(i) < copy[1:0];
+        digit_at[i] <= copy[7:6] == 2'(i);
+        digit_below[i] <= 2'(i) < copy[7:6];
       end
     end
   end
 
-  // range narrowed to this output's subtree
   assign low = read_data[59:48];
   assign high = read_data[47:36];
 
-  always_comb begin
-    low_digit = 3'd0;
-    high_digit = 3'd0;
-    for (int i = 0; i < 4; i++) begin
-      low_digit = low_digit | ({3{digit_at[i]}} & low[3*i +: 3]);
-      high_digit = high_digit | ({3{digit_at[i]}} & high[3*i +: 3]);
-    end
-  end
-
-  assign keep_low = low_digit == 3'(OUTPUT);
-  assign keep_high = high_digit == 3'(OUTPUT);
-
+  // range narrowed to this output's subtree; a bound keeps its lower digits only at its own end of the range
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       if (digit_at[i]) begin
         new_low[3*i +: 3] = 3'(OUTPUT);
         new_high[3*i +: 3] = 3'(OUTPUT);
       end else if (digit_below[i]) begin
-        new_low[3*i +: 3] = keep_low ? low[3*i +: 3] : 3'd0;
-        new_high[3*i +: 3] = keep_high ? high[3*i +: 3] : 3'd7;
+        new_low[3*i +: 3] = at_low_end ? low[3*i +: 3] : 3'd0;
+        new_high[3*i +: 3] = at_high_end ? high[3*i +: 3] : 3'd7;
       end else begin
         new_low[3*i +: 3] = low[3*i +: 3];
         new_high[3*i +: 3] = high[3*i +: 3];
@@ -101,21 +87,33 @@ module se_egress_port
     end
   end
 
-  // the check is linear, so only the changed range bits update it. The change at the stage digit and the
-  // change below it are summed apart, and the comparison with this output only picks the sums at the end
+  // the check is linear, so only the changed range bits update it. for each stage digit the change at the
+  // digit and the change below it are summed from the few bits they touch, and the registered stage and range
+  // ends only pick the sums at the end
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      changed_at[12 + 3*i +: 3] = digit_at[i] ? low[3*i +: 3] ^ 3'(OUTPUT) : 3'd0;
-      changed_at[3*i +: 3] = digit_at[i] ? high[3*i +: 3] ^ 3'(OUTPUT) : 3'd0;
-      changed_low[3*i +: 3] = digit_below[i] ? low[3*i +: 3] : 3'd0;
-      changed_high[3*i +: 3] = digit_below[i] ? high[3*i +: 3] ^ 3'd7 : 3'd0;
+    check_at = 8'd0;
+    check_low = 8'd0;
+    check_high = 8'd0;
+    for (int k = 0; k < 4; k++) begin
+      logic [23:0] at_bits;
+      logic [11:0] low_bits;
+      logic [11:0] high_bits;
+      at_bits = 24'd0;
+      low_bits = 12'd0;
+      high_bits = 12'd0;
+      at_bits[12 + 3*k +: 3] = low[3*k +: 3] ^ 3'(OUTPUT);
+      at_bits[3*k +: 3] = high[3*k +: 3] ^ 3'(OUTPUT);
+      for (int i = 0; i < k; i++) begin
+        low_bits[3*i +: 3] = low[3*i +: 3];
+        high_bits[3*i +: 3] = high[3*i +: 3] ^ 3'd7;
+      end
+      check_at = check_at | ({8{digit_at[k]}} & header_check({4'd0, at_bits, 28'd0}));
+      check_low = check_low | ({8{digit_at[k]}} & header_check({4'd0, low_bits, 12'd0, 28'd0}));
+      check_high = check_high | ({8{digit_at[k]}} & header_check({4'd0, 12'd0, high_bits, 28'd0}));
     end
   end
 
-  assign check_at = header_check({4'd0, changed_at, 28'd0});
-  assign check_low = header_check({4'd0, changed_low, 12'd0, 28'd0});
-  assign check_high = header_check({4'd0, 12'd0, changed_high, 28'd0});
-  assign new_check = read_data[7:0] ^ check_at ^ (keep_low ? 8'd0 : check_low) ^ (keep_high ? 8'd0 : check_high);
+  assign new_check = read_data[7:0] ^ check_at ^ (at_low_end ? 8'd0 : check_low) ^ (at_high_end ? 8'd0 : check_high);
   assign header = rewrite ? {read_data[63:60], new_low, new_high, read_data[35:8], new_check} : read_data;
 
   // egress register

@@ -132,9 +132,9 @@ module se_ingress_port #(
     end
   end
 
-  // credit and slot of a new cell. A cell that comes with a credit but finds no slot pointer (only right after
+  // credit and slot of a new cell. a cell that comes with a credit but finds no slot pointer (only right after
   // a cut) is accepted and owes its slot: the pointer is bound when it is granted, which is always before the
-  // cell's window opens. A further cell while a slot is owed is dropped and counted as a frame error.
+  // cell's window opens. a further cell while a slot is owed is dropped and counted as a frame error
   assign credit_used = beat_zero && credit_available;
   assign accept = credit_used && !slot_owed;
   assign dropped = credit_used && slot_owed;

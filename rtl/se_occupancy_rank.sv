@@ -11,10 +11,9 @@ module se_occupancy_rank (
 
   localparam int PAIRS = 28;
 
-  // for every pair of outputs i < j the difference of their queued pointers, and its order (below zero,
-  // at most zero, at most one) in flops of its own, so that a staging reads the order without a compare
-  logic signed [7:0] difference [PAIRS];
-  logic signed [7:0] next_difference [PAIRS];
+  // queued pointers of each output, and for every pair of outputs i < j the order of their counts (below,
+  // at most equal, at most one above) in flops of its own, so that a staging reads the order without a compare
+  logic [6:0]        occupancy [8];
   logic [3:0]        step [8];
   logic [PAIRS-1:0]  below;
   logic [PAIRS-1:0]  not_above;
@@ -27,15 +26,15 @@ module se_occupancy_rank (
     return 7 * i - (i * (i - 1)) / 2 + (j - i - 1);
   endfunction
 
-
-  // i wins against j when its count is lower, or equal and i has the lower index
+  // i wins against j when its count is lower, or equal and i has the lower index; the order flops hold the
+  // pair with the lower index first, and the first lane's copy adds one to an output
   function automatic logic wins(input logic lower, input logic own_added, input logic other_added,
-                                input logic less, input logic equal_or_less, input logic less_by_two);
+                                input logic pair_below, input logic pair_not_above, input logic pair_within_one);
     logic beats;
     case ({own_added, other_added})
-      2'b10: beats = lower ? less : !less_by_two;
-      2'b01: beats = lower ? less_by_two : !less;
-      default: beats = lower ? equal_or_less : !equal_or_less;
+      2'b10: beats = lower ? pair_below : !pair_within_one;
+      2'b01: beats = lower ? pair_within_one : !pair_below;
+      default: beats = lower ? pair_not_above : !pair_not_above;
     endcase
     return beats;
   endfunction
@@ -76,6 +75,7 @@ module se_occupancy_rank (
       for (int j = i + 1; j < 8; j++) begin
         logic [6:0]        shift;
         logic [8:0]        at_most;
+        logic signed [7:0] difference;
         logic signed [7:0] bound;
         shift = 7'd0;
         for (int own = 0; own < 4; own++) begin
@@ -83,17 +83,15 @@ module se_occupancy_rank (
             shift[own - other + 3] = shift[own - other + 3] | (step[i][own] & step[j][other]);
           end
         end
+        difference = 8'(occupancy[i]) - 8'(occupancy[j]);
         for (int m = -4; m <= 4; m++) begin
           bound = 8'(m);
-          at_most[m + 4] = difference[pair(i, j)] <= bound;
+          at_most[m + 4] = difference <= bound;
         end
-        next_difference[pair(i, j)] = 8'sd0;
         next_below[pair(i, j)] = 1'b0;
         next_not_above[pair(i, j)] = 1'b0;
         next_within_one[pair(i, j)] = 1'b0;
         for (int k = 0; k < 7; k++) begin
-          next_difference[pair(i, j)] = next_difference[pair(i, j)]
-                                      | ({8{shift[k]}} & (difference[pair(i, j)] + 8'(k - 3)));
           next_below[pair(i, j)] = next_below[pair(i, j)] | (shift[k] & at_most[6 - k]);
           next_not_above[pair(i, j)] = next_not_above[pair(i, j)] | (shift[k] & at_most[7 - k]);
           next_within_one[pair(i, j)] = next_within_one[pair(i, j)] | (shift[k] & at_most[8 - k]);
@@ -104,15 +102,18 @@ module se_occupancy_rank (
 
   always_ff @(posedge clock) begin
     if (!reset_n) begin
-      for (int p = 0; p < PAIRS; p++) begin
-        difference[p] <= 8'sd0;
+      for (int o = 0; o < 8; o++) begin
+        occupancy[o] <= 7'd0;
       end
       below <= '0;
       not_above <= '1;
       within_one <= '1;
     end else begin
-      for (int p = 0; p < PAIRS; p++) begin
-        difference[p] <= next_difference[p];
+      for (int o = 0; o < 8; o++) begin
+        occupancy[o] <= ({7{step[o][0]}} & (occupancy[o] - 7'd1))
+                      | ({7{step[o][1]}} & occupancy[o])
+                      | ({7{step[o][2]}} & (occupancy[o] + 7'd1))
+                      | ({7{step[o][3]}} & (occupancy[o] + 7'd2));
       end
       below <= next_below;
       not_above <= next_not_above;

@@ -1,5 +1,5 @@
 module se_output_scheduler #(
-  parameter int QUEUE_DEPTH = 32
+  parameter int QUEUE_DEPTH = 16
 ) (
   input  logic        clock,
   input  logic        reset_n,
@@ -25,21 +25,20 @@ module se_output_scheduler #(
   output logic [5:0]  lane_port,
   output logic [13:0] lane_slot,
   output logic [5:0]  lane_copies,
-  output logic [1:0]  lane_rewrite,
-  output logic [3:0]  lane_stage,
+  output logic [17:0] lane_copy,
 
   output logic        select_valid,
   output logic [6:0]  select_slot,
   output logic [6:0]  high_lookup_slot,
   output logic [6:0]  low_lookup_slot,
-  input  logic [2:0]  high_lookup_copy,
-  input  logic [2:0]  low_lookup_copy,
+  input  logic [8:0]  high_lookup_copy,
+  input  logic [8:0]  low_lookup_copy,
 
   output logic        selected,
   output logic [6:0]  selected_slot,
   output logic [7:0]  egress_start,
   output logic [7:0]  copy_load,
-  output logic [2:0]  copy
+  output logic [8:0]  copy
 );
 
   // staging lanes: ports 0 to 3 stage first, ports 4 to 7 second, so both of a cycle see each other
@@ -132,12 +131,12 @@ module se_output_scheduler #(
   logic [6:0]  next_head_low;
   logic        candidate_high_valid;
   logic [6:0]  candidate_high_slot;
-  logic [2:0]  candidate_high_copy;
-  logic [2:0]  candidate_low_copy;
-  logic [2:0]  staged_copy [2];
-  logic [2:0]  high_copy;
-  logic [2:0]  low_copy;
-  logic [2:0]  select_copy;
+  logic [8:0]  candidate_high_copy;
+  logic [8:0]  candidate_low_copy;
+  logic [8:0]  staged_copy [2];
+  logic [8:0]  high_copy;
+  logic [8:0]  low_copy;
+  logic [8:0]  select_copy;
   logic        candidate_low_valid;
   logic [6:0]  candidate_low_slot;
   logic        candidate_credit;
@@ -157,7 +156,6 @@ module se_output_scheduler #(
   logic [7:0]  credit_register;
   logic [4:0]  credit_count [8];
 
-  // staging lanes
   // the phase is decoded a cycle ahead into the selects of this unit
   always_ff @(posedge clock) begin
     lane_index <= 2'd0 - next_phase[1:0];
@@ -313,7 +311,26 @@ module se_output_scheduler #(
   assign pop = {(lane_enqueue[1] || lane_discard[1]) ? staged_select : 4'd0,
                 (lane_enqueue[0] || lane_discard[0]) ? staged_select : 4'd0};
 
-  // slot manager side of a staging
+  // slot manager side of a staging: copies, and for a rewritten copy its stage digit and the outputs at
+  // the two ends of its range, which keep the lower digits of their bound
+  function automatic logic [5:0] range_ends(input logic [7:0] marked);
+    logic [2:0] low_end;
+    logic [2:0] high_end;
+    low_end = 3'd0;
+    high_end = 3'd0;
+    for (int o = 7; o >= 0; o--) begin
+      if (marked[o]) begin
+        low_end = 3'(o);
+      end
+    end
+    for (int o = 0; o < 8; o++) begin
+      if (marked[o]) begin
+        high_end = 3'(o);
+      end
+    end
+    return {low_end, high_end};
+  endfunction
+
   function automatic logic [2:0] copies_less_one(input logic [7:0] marked);
     logic [3:0] copies;
     copies = 4'd0;
@@ -337,8 +354,8 @@ module se_output_scheduler #(
   always_ff @(posedge clock) begin
     lane_port <= {second_port, first_port};
     lane_copies <= {copies_less_one(second_mask), copies_less_one(first_mask)};
-    lane_rewrite <= {second_rewrite, first_rewrite};
-    lane_stage <= {second_stage, first_stage};
+    lane_copy <= {second_rewrite, second_stage, range_ends(second_route),
+                  first_rewrite, first_stage, range_ends(first_route)};
   end
 
   // waiting ports and the reservation token
@@ -370,8 +387,7 @@ module se_output_scheduler #(
     end
   end
 
-  // staged descriptors, written to the queues at the next edge
-
+  // a staged descriptor that the next select may take
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       for (int l = 0; l < 2; l++) begin
@@ -453,8 +469,8 @@ module se_output_scheduler #(
   end
 
   // the rewrite of each candidate is looked up here, a cycle ahead of the read data that needs it
-  assign staged_copy[0] = {lane_rewrite[0], lane_stage[1:0]};
-  assign staged_copy[1] = {lane_rewrite[1], lane_stage[3:2]};
+  assign staged_copy[0] = lane_copy[8:0];
+  assign staged_copy[1] = lane_copy[17:9];
   always_comb begin
     next_head_high = 7'd0;
     next_head_low = 7'd0;

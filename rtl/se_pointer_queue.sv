@@ -1,7 +1,7 @@
 module se_pointer_queue
   import se_pkg::*;
 #(
-  parameter int DEPTH = 32
+  parameter int DEPTH = 16
 ) (
   input  logic       clock,
   input  logic       reset_n,

@@ -23,15 +23,14 @@ module se_slot_manager (
   input  logic [5:0]   lane_port,
   input  logic [13:0]  lane_slot,
   input  logic [5:0]   lane_copies,
-  input  logic [1:0]   lane_rewrite,
-  input  logic [3:0]   lane_stage,
+  input  logic [17:0]  lane_copy,
 
   input  logic         selected,
   input  logic [6:0]   selected_slot,
   input  logic [6:0]   high_lookup_slot,
   input  logic [6:0]   low_lookup_slot,
-  output logic [2:0]   high_lookup_copy,
-  output logic [2:0]   low_lookup_copy,
+  output logic [8:0]   high_lookup_copy,
+  output logic [8:0]   low_lookup_copy,
 
   output logic         credits_settled,
   output logic [39:0]  held_count,
@@ -52,8 +51,7 @@ module se_slot_manager (
 
   logic [2:0]   references [128];
   logic [2:0]   sources [128];
-  logic         rewrites [128];
-  logic [1:0]   stages [128];
+  logic [8:0]   copy_data [128];
 
   logic [4:0]   held [8];
   logic [4:0]   upstream [8];
@@ -223,8 +221,8 @@ module se_slot_manager (
 
   assign last_copy = last_copies != 128'd0;
   assign release_port = sources[selected_slot];
-  assign high_lookup_copy = {rewrites[high_lookup_slot], stages[high_lookup_slot]};
-  assign low_lookup_copy = {rewrites[low_lookup_slot], stages[low_lookup_slot]};
+  assign high_lookup_copy = copy_data[high_lookup_slot];
+  assign low_lookup_copy = copy_data[low_lookup_slot];
 
   always_ff @(posedge clock) begin
     for (int i = 0; i < 128; i++) begin
@@ -235,8 +233,7 @@ module se_slot_manager (
     for (int l = 0; l < 2; l++) begin
       if (lane_enqueue[l]) begin
         references[lane_slot[7*l +: 7]] <= lane_copies[3*l +: 3];
-        rewrites[lane_slot[7*l +: 7]] <= lane_rewrite[l];
-        stages[lane_slot[7*l +: 7]] <= lane_stage[2*l +: 2];
+        copy_data[lane_slot[7*l +: 7]] <= lane_copy[9*l +: 9];
       end
     end
   end

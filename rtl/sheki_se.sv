@@ -1,5 +1,5 @@
 module sheki_se #(
-  parameter int QUEUE_DEPTH = 32
+  parameter int QUEUE_DEPTH = 16
 ) (
   input  logic        clk_fast,
   input  logic        clk_slow,
@@ -149,8 +149,7 @@ module sheki_se #(
   logic [5:0]   lane_port;
   logic [13:0]  lane_slot;
   logic [5:0]   lane_copies;
-  logic [1:0]   lane_rewrite;
-  logic [3:0]   lane_stage;
+  logic [17:0]  lane_copy;
   logic         select_valid;
   logic [6:0]   select_slot;
   logic         selected;
@@ -158,10 +157,10 @@ module sheki_se #(
   logic [7:0]   egress_start;
   logic [6:0]   high_lookup_slot;
   logic [6:0]   low_lookup_slot;
-  logic [2:0]   high_lookup_copy;
-  logic [2:0]   low_lookup_copy;
+  logic [8:0]   high_lookup_copy;
+  logic [8:0]   low_lookup_copy;
   logic [7:0]   copy_load;
-  logic [2:0]   copy;
+  logic [8:0]   copy;
   logic [7:0]   egress_busy;
   logic [7:0]   credit_seen;
 
@@ -392,6 +391,8 @@ module sheki_se #(
 
   se_cell_buffer u_cell_buffer (
     .clock(clk_core),
+    .reset_n(core_reset_sync_n),
+    .scan_enable(scan_enable),
     .write_enable(bank_write_enable),
     .write_address(bank_write_address),
     .write_data(bank_write_data),
@@ -436,8 +437,7 @@ module sheki_se #(
     .lane_port(lane_port),
     .lane_slot(lane_slot),
     .lane_copies(lane_copies),
-    .lane_rewrite(lane_rewrite),
-    .lane_stage(lane_stage),
+    .lane_copy(lane_copy),
     .selected(selected),
     .selected_slot(selected_slot),
     .high_lookup_slot(high_lookup_slot),
@@ -474,8 +474,7 @@ module sheki_se #(
     .lane_port(lane_port),
     .lane_slot(lane_slot),
     .lane_copies(lane_copies),
-    .lane_rewrite(lane_rewrite),
-    .lane_stage(lane_stage),
+    .lane_copy(lane_copy),
     .select_valid(select_valid),
     .select_slot(select_slot),
     .selected(selected),
