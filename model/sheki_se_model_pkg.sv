@@ -173,6 +173,12 @@ package sheki_se_model_pkg;
     function new();
       stage = 0;
       distribution = 0;
+      for (int p = 0; p < 8; p++)
+        for (int o = 0; o < 8; o++)
+          for (int h = 0; h < 2; h++) begin
+            seen_any[p][o][h] = 1'b0;
+            last_sequence[p][o][h] = 0;
+          end
       for (int p = 0; p < 8; p++) begin
         limit[p] = 16;
         limit_ceiling[p] = 16;

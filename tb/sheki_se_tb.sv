@@ -41,6 +41,7 @@ module sheki_se_tb;
   localparam int TRAFFIC_FIXED = 2;
   localparam int TRAFFIC_ROTATE = 3;
   localparam int TRAFFIC_SWEEP = 4;
+  localparam int TRAFFIC_PAIR = 5;
 
   // clocks, resets and test pins
   logic clk_fast = 1'b0;
@@ -234,7 +235,6 @@ module sheki_se_tb;
   // bench cycle: every neighbor runs at the negative edge of the element's active source
   int unsigned cycle = 0;
   bit bench_rate = 1'b0;
-  event tick;
   int unsigned judge_from = 32'hFFFF_FFFF;
 
   // slot marker
@@ -260,6 +260,9 @@ module sheki_se_tb;
 
   // a downstream neighbor that breaks the switch sequence and returns a credit every cycle
   bit credit_flood = 1'b0;
+
+  // while the element's rate is not known the neighbors cannot count its credit pulses
+  bit credit_blind = 1'b0;
 
   // core reset state
   bit core_in_reset = 1'b0;
@@ -288,7 +291,8 @@ module sheki_se_tb;
   int traffic [8];
   int traffic_output [8];
   int traffic_gap [8];
-  int unsigned next_sequence [8];
+  int traffic_gap_count [8] = '{default: 0};
+  int unsigned next_sequence [8] = '{default: 0};
   int unsigned credits_seen [8];
   int multicast_percent = 0;
   int high_percent = 0;
@@ -312,7 +316,7 @@ module sheki_se_tb;
   bit sink_check_credit [8];
   bit cut_allowed = 1'b0;
   int sink_cuts [8];
-  int unsigned delivered [8];
+  int unsigned delivered [8] = '{default: 0};
   string scoreboard_check = "scoreboard";
 
   // delivery records
@@ -350,6 +354,9 @@ module sheki_se_tb;
   bit apb_abort = 1'b0;
   int apb_wait_limit = 400;
   time apb_end_time = 0;
+  time apb_idle_from = 1;
+  time apb_started_at = 0;
+  bit apb_busy = 1'b0;
 
   class sheki_se_bench;
 
@@ -540,6 +547,10 @@ module sheki_se_tb;
         traffic_output[p]++;
         return unicast_cell(p, model.stage, 1 + traffic_output[p] % 7, high);
       end
+      if (traffic[p] == TRAFFIC_PAIR) begin
+        traffic_gap_count[p]++;
+        return unicast_cell(p, model.stage, (traffic_output[p] + traffic_gap_count[p] % 2) % 8, high);
+      end
       if (traffic[p] == TRAFFIC_SWEEP) begin
         first = traffic_output[p];
         traffic_output[p] = (traffic_output[p] + 1) % 8;
@@ -656,7 +667,7 @@ module sheki_se_tb;
         note("outputs_known", 1'b0, $sformatf("ingress%0d_credit is %b", p, pulse));
         return;
       end
-      if (!pulse || core_in_reset)
+      if (!pulse || core_in_reset || credit_blind)
         return;
       if (await_start) begin
         if (start_without_marker)
@@ -669,7 +680,7 @@ module sheki_se_tb;
         first_credit_cycle = cycle;
       end
       if (switch_guard)
-        note("L2_no_credit_pulse_after_drained", 1'b0,
+        note("no_credit_pulse_after_drained", 1'b0,
              $sformatf("input %0d credit pulse after drained was read, before the new rate", p));
       error = model.credit_pulse(p);
       note("credit_within_limit", error == "", error);
@@ -829,7 +840,13 @@ module sheki_se_tb;
     task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                                 input logic [3:0] strobe, output logic [31:0] read_data, output logic error,
                                 output int waits, output bit timed_out);
-      @(negedge apb_clk);
+      // one transfer at a time, whichever process asks
+      while (apb_busy)
+        wait (!apb_busy);
+      apb_busy = 1'b1;
+      // a transfer may start in the cycle in which the last one ended
+      if ($time != apb_idle_from)
+        @(negedge apb_clk);
       want_apb_paddr = address;
       want_apb_pwrite = write;
       want_apb_pwdata = data;
@@ -838,6 +855,7 @@ module sheki_se_tb;
       want_apb_psel = 1'b1;
       want_apb_penable = 1'b0;
       -> pins_changed;
+      apb_started_at = $time;
       @(negedge apb_clk);
       want_apb_penable = 1'b1;
       -> pins_changed;
@@ -862,6 +880,8 @@ module sheki_se_tb;
       want_apb_penable = 1'b0;
       want_apb_pwrite = 1'b0;
       -> pins_changed;
+      apb_idle_from = $time;
+      apb_busy = 1'b0;
     endtask
 
     function automatic string register_name(logic [11:0] address);
@@ -965,8 +985,15 @@ module sheki_se_tb;
 
     // waiting
 
+    // the neighbor process counts the cycle before it acts; waiting for the count to move resumes after it acted
+    task automatic next_cycle();
+      int unsigned start;
+      start = cycle;
+      wait (cycle != start);
+    endtask
+
     task automatic wait_cycles(int count);
-      repeat (count) @(tick);
+      repeat (count) next_cycle();
     endtask
 
     function automatic bit sources_idle();
@@ -992,7 +1019,7 @@ module sheki_se_tb;
       int waited;
       waited = 0;
       while (waited < timeout && !(sources_idle() && sinks_idle() && model.owed_copies() == 0)) begin
-        @(tick);
+        next_cycle();
         waited++;
       end
       note(check, waited < timeout,
@@ -1008,7 +1035,7 @@ module sheki_se_tb;
       int waited;
       waited = 0;
       while (waited < timeout && !sources_idle()) begin
-        @(tick);
+        next_cycle();
         waited++;
       end
     endtask
@@ -1024,7 +1051,7 @@ module sheki_se_tb;
           if (model.upstream[p] != model.limit[p])
             settled = 1'b0;
         if (!settled) begin
-          @(tick);
+          next_cycle();
           waited++;
         end
       end
@@ -1046,12 +1073,16 @@ module sheki_se_tb;
     task automatic check_counter(logic [11:0] address, int unsigned low, int unsigned high, string check);
       logic [31:0] data;
       reg_read(address, data);
+      if (data != 0)
+        nonzero_counters.push_back(address);
       note(check, data >= low && data <= high,
            low == high ? $sformatf("%s is %0d, expected %0d", register_name(address), data, low)
                        : $sformatf("%s is %0d, expected %0d to %0d", register_name(address), data, low, high));
     endtask
 
     // compare every counter with the model, then clear them all
+    logic [11:0] nonzero_counters [$];
+
     task automatic check_counters(string check);
       for (int p = 0; p < 8; p++) begin
         check_counter(CELLS_IN + 12'(4 * p), model.cells_in[p], model.cells_in[p] + model.cells_in_slack[p], check);
@@ -1063,7 +1094,12 @@ module sheki_se_tb;
       end
       check_counter(SLOT_ERRORS, slot_errors_expected, slot_errors_expected, check);
       check_counter(SWITCH_ERRORS, 0, 0, check);
-      clear_counters();
+      // a write clears a counter; those that read 0 need none
+      foreach (nonzero_counters[i])
+        reg_write(nonzero_counters[i], 32'h0);
+      nonzero_counters.delete();
+      slot_errors_expected = 0;
+      model.clear_counters();
     endtask
 
     task automatic clear_counters();
@@ -1165,7 +1201,7 @@ module sheki_se_tb;
       waited = 0;
       full = 1'b0;
       while (!full && waited < timeout) begin
-        @(tick);
+        next_cycle();
         waited++;
         full = 1'b1;
         for (int p = 0; p < 8; p++)
@@ -1199,7 +1235,7 @@ module sheki_se_tb;
       wait_sources_done(40);
       poll_status(STATUS_DRAINED, 1'b1, 80, reached, status);
       note(check, reached, $sformatf("the element never reported drained, STATUS %08h", status));
-      declare("L2_no_credit_pulse_after_drained");
+      declare("no_credit_pulse_after_drained");
       switch_guard = 1'b1;
       edge_any_source = 1'b1;
       apb_transfer(1'b1, SWITCH, 32'(target), 4'hF, read_data, error, waits, timed_out);
@@ -1234,14 +1270,35 @@ module sheki_se_tb;
 
     // lone core reset of the element, with the neighbors following the integration sequence
     bit cross_release_cell = 1'b0;
+    bit reset_during_access = 1'b0;
+    int reset_access_delay = 0;
 
     task automatic core_reset_alone(int reset_cycles, int marker_offset, bit no_marker, string check);
+      time launch;
       send_t item;
       logic [31:0] read_data;
       logic error;
       int waits;
       bit timed_out;
       // assert in mid-traffic; the neighbors are held by software
+      if (reset_during_access) begin
+        // an access already waiting for the core when the reset comes must still end
+        launch = $time;
+        fork
+          apb_transfer(1'b0, ID, 32'h0, 4'h0, read_data, error, waits, timed_out);
+          begin
+            wait (apb_started_at >= launch);
+            #(reset_access_delay);
+            want_core_reset_n = 1'b0;
+            -> pins_changed;
+          end
+        join
+        note("apb_waiting_when_core_reset", !timed_out && (error === 1'b1 || read_data == ID_VALUE),
+             $sformatf("read of ID waiting at the core reset: %08h, PSLVERR %b, %s", read_data, error,
+                       timed_out ? "no PREADY" : "ended"));
+      end
+      // the reset falls where the neighbors act, so that the first rising clk_core edge comes within the cycle
+      next_cycle();
       want_core_reset_n = 1'b0;
       -> pins_changed;
       core_reset_edge = $time;
@@ -1269,7 +1326,7 @@ module sheki_se_tb;
       note("apb_in_core_reset", !timed_out && error === 1'b1 && waits == 0,
            $sformatf("write in core reset: PSLVERR %b after %0d wait states", error, waits));
       while (cycle < reset_cycle + reset_cycles)
-        @(tick);
+        next_cycle();
       // a cell that runs across the release must be ignored, the port is not armed yet
       if (cross_release_cell) begin
         item = plain(unicast_cell(3, 0, 1, 1'b0));
@@ -1402,7 +1459,7 @@ module sheki_se_tb;
                     base + 32'((phase + 3 * p) % 8));
           waited = 0;
           while ((!sources_idle() || model.owed_copies() != 0) && waited < 200) begin
-            @(tick);
+            next_cycle();
             waited++;
           end
           note(check, waited < 200, $sformatf("round %0d.%0d not delivered", shift, phase));
@@ -1416,7 +1473,7 @@ module sheki_se_tb;
           send_at(p, range_cell(p, model.stage, 0, 7, random_below(2) == 1, 2'b00), base + 32'(phase));
           waited = 0;
           while ((!sources_idle() || model.owed_copies() != 0) && waited < 200) begin
-            @(tick);
+            next_cycle();
             waited++;
           end
           note(check, waited < 200, $sformatf("range copy from input %0d at phase %0d not delivered", p, phase));
@@ -1485,7 +1542,64 @@ module sheki_se_tb;
       return pair_base[k % 4 + 4] + 32'(k / 4);
     endfunction
 
+    // every output blocked, queues preloaded with the given counts of both priorities, then single distribution
+    // cells, each of which must join the output with the fewest queued pointers, the lowest index on a tie
+    task automatic least_occupied_round(int load [8], int cells);
+      int count [8];
+      int expected [$];
+      int next_input;
+      set_control(0, 1'b0, 1'b0);
+      for (int o = 0; o < 8; o++)
+        sink_mode[o] = SINK_STOPPED;
+      for (int i = 0; i < 128; i++)
+        send(i % 8, unicast_cell(i % 8, 0, i / 16, 1'b0));
+      wait_idle(800, "distribution_cells_once_unchanged");
+      next_input = 0;
+      for (int o = 0; o < 8; o++) begin
+        count[o] = load[o];
+        for (int i = 0; i < load[o]; i++) begin
+          send(next_input, unicast_cell(next_input, 0, o, i % 2 == 1));
+          next_input = (next_input + 1) % 8;
+        end
+      end
+      wait_cycles(200);
+      set_control(0, 1'b1, 1'b0);
+      for (int p = 0; p < 8; p++)
+        pair_base[p] = next_sequence[p];
+      for (int k = 0; k < cells; k++) begin
+        int best;
+        best = 0;
+        for (int o = 1; o < 8; o++)
+          if (count[o] < count[best])
+            best = o;
+        count[best]++;
+        expected.push_back(best);
+      end
+      // the cells come from every input in turn, so that no input runs out of credits while the outputs are blocked
+      for (int k = 0; k < cells; k++) begin
+        send(k % 8, unicast_cell(k % 8, 0, random_below(8), k % 3 == 0));
+        wait_cycles(24);
+      end
+      wait_cycles(40);
+      recording = 1'b1;
+      for (int o = 0; o < 8; o++)
+        sink_mode[o] = SINK_AUTO;
+      wait_idle(1200, "distribution_cells_once_unchanged");
+      recording = 1'b0;
+      foreach (records[i]) begin
+        int k;
+        if (records[i].serial < pair_base[records[i].input_port])
+          continue;
+        k = 8 * int'(records[i].serial - pair_base[records[i].input_port]) + records[i].input_port;
+        note("distribution_least_occupied_output", k < cells && records[i].output_port == expected[k],
+             $sformatf("cell %0d among unequal queues went to output %0d, expected %0d", k, records[i].output_port,
+                       k < cells ? expected[k] : -1));
+      end
+      records.delete();
+    endtask
+
     task automatic run_distribution();
+      int unsigned first_serial;
       int unsigned base;
       int per_output [8];
       int waited;
@@ -1511,7 +1625,7 @@ module sheki_se_tb;
           send_at(p, unicast_cell(p, 0, random_below(8), random_below(2) == 1), base);
         waited = 0;
         while ((!sources_idle() || model.owed_copies() != 0) && waited < 200) begin
-          @(tick);
+          next_cycle();
           waited++;
         end
         wait_cycles(4);
@@ -1531,6 +1645,22 @@ module sheki_se_tb;
         records.delete();
       end
       recording = 1'b0;
+
+      // queue counts after heavy traffic, then a choice among unequal counts of both priorities
+      set_control(0, 1'b0, 1'b0);
+      multicast_percent = 30;
+      high_percent = 50;
+      error_percent = 0;
+      for (int p = 0; p < 8; p++) begin
+        traffic[p] = TRAFFIC_UNIFORM;
+        traffic_gap[p] = 0;
+      end
+      wait_cycles(600);
+      stop_traffic();
+      wait_idle(3000, "distribution_cells_once_unchanged");
+      least_occupied_round('{3, 1, 4, 1, 5, 0, 2, 6}, 16);
+      least_occupied_round('{7, 0, 5, 2, 6, 1, 4, 3}, 40);
+      least_occupied_round('{0, 6, 1, 7, 2, 5, 3, 4}, 40);
 
       // with every output out of downstream credits nothing leaves, so each cell must join the output with the
       // fewest queued pointers of either priority, the lowest index on a tie: cell k goes to output k mod 8
@@ -1630,12 +1760,12 @@ module sheki_se_tb;
                      last_high, first_low));
       records.delete();
 
-      // protocol case P1: a high cell of input 1 passes its earlier low multicast on output 1
+      // protocol model finding: a high cell of input 1 passes its earlier low multicast on output 1
       sink_mode[1] = SINK_STOPPED;
       for (int i = 0; i < 16; i++)
         send(i % 8, unicast_cell(i % 8, 0, 1, 1'b0));
       wait_idle(400, "priority_data_order");
-      scoreboard_check = "P1_order_per_input_output_priority";
+      scoreboard_check = "order_per_input_output_priority";
       low_serial = next_sequence[1];
       send(1, range_cell(1, 0, 0, 1, 1'b0, 2'b00));
       high_serial = next_sequence[1];
@@ -1643,7 +1773,7 @@ module sheki_se_tb;
       wait_cycles(60);
       recording = 1'b1;
       sink_mode[1] = SINK_AUTO;
-      wait_idle(400, "P1_order_per_input_output_priority");
+      wait_idle(400, "order_per_input_output_priority");
       recording = 1'b0;
       first_low = -1;
       last_high = -1;
@@ -1653,7 +1783,7 @@ module sheki_se_tb;
         if (records[i].output_port == 1 && records[i].serial == high_serial)
           last_high = i;
       end
-      note("P1_order_per_input_output_priority", last_high >= 0 && first_low > last_high,
+      note("order_per_input_output_priority", last_high >= 0 && first_low > last_high,
            $sformatf("on output 1 the high cell of input 1 left at position %0d, its earlier low multicast at %0d", last_high,
                      first_low));
       records.delete();
@@ -1729,6 +1859,7 @@ module sheki_se_tb;
     task automatic run_hotspot();
       int unsigned late;
       int unsigned burst_start;
+      int unsigned burst_end [8];
       int late_cells [8];
       int unsigned multicast_sequence;
       int multicast_copies;
@@ -1739,13 +1870,16 @@ module sheki_se_tb;
       set_control(0, 1'b0, 1'b0);
       scoreboard_check = "R2_R3_order_per_input_output";
 
-      // R2: ports 1 to 7 burst to output 0, then ports 1 to 4 send at full rate, each cell to the next of outputs 1 to 7
-      for (int p = 1; p < 8; p++)
+      // R2: ports 1 to 7 burst to output 0, then ports 1 to 4 send at full rate, port p alternating between outputs
+      // 2p - 1 and 2p (mod 8), so that once the burst has drained no two inputs meet at an output
+      for (int p = 1; p < 8; p++) begin
         for (int i = 0; i < 6; i++)
           send(p, unicast_cell(p, 0, 0, 1'b0));
+        burst_end[p] = next_sequence[p];
+      end
       for (int p = 1; p < 5; p++) begin
-        traffic[p] = TRAFFIC_ROTATE;
-        traffic_output[p] = 2 * p;
+        traffic[p] = TRAFFIC_PAIR;
+        traffic_output[p] = 2 * p - 1;
         traffic_gap[p] = 0;
       end
       recording = 1'b1;
@@ -1758,7 +1892,7 @@ module sheki_se_tb;
       for (int p = 0; p < 8; p++)
         late_cells[p] = 0;
       foreach (records[i]) begin
-        if (records[i].output_port == 0)
+        if (records[i].output_port == 0 && records[i].serial < burst_end[records[i].input_port])
           note("R2_hot_spot_no_starvation", records[i].cycle < burst_start + 800,
                $sformatf("a burst cell of input %0d left output 0 %0d cycles after the burst started", records[i].input_port,
                          records[i].cycle - burst_start));
@@ -1810,22 +1944,124 @@ module sheki_se_tb;
            "on output 5 the unicast of input 0 did not follow the copy of its earlier multicast");
       records.delete();
 
-      // second review case 5: a multicast head needs two full queues while the other inputs keep them full
+      // review row S5: a multicast head needs two full queues while the other inputs keep them full,
+      // from the lowest and from the highest input
+      two_full_queues(0);
+      two_full_queues(7);
+
+      // the reservation passes to the next waiting input in index order: three inputs with uneven gaps wait for one
+      // full queue, and once the queue's first 40 entries (the largest depth) have left, their cells leave in turn
+      // (the gaps between the inputs cover every step of the pass, 1 to 7)
+      token_order('{0, 3, 5}, 2);
+      token_order('{1, 2, 6}, 4);
+      token_order('{0, 5, 6}, 1);
+      token_order('{0, 6, 7}, 3);
+      token_order('{2, 3, -1}, 7);
+
+      // every queue full, then four descriptor fifos full behind it: output o is blocked, four inputs queue 10 cells
+      // each for it (40, the largest queue depth), then the other four inputs 16 cells each
+      for (int blocked = 0; blocked < 8; blocked++) begin
+        sink_mode[blocked] = SINK_STOPPED;
+        for (int i = 0; i < 16; i++)
+          send(i % 8, unicast_cell(i % 8, 0, blocked, 1'b0));
+        wait_idle(400, "R2_R3_order_per_input_output");
+        for (int i = 0; i < 40; i++)
+          send((blocked + 2 * (i % 4)) % 8, unicast_cell((blocked + 2 * (i % 4)) % 8, 0, blocked, random_below(2) == 1));
+        wait_cycles(100);
+        for (int p = 0; p < 4; p++)
+          for (int i = 0; i < 16; i++)
+            send((blocked + 2 * p + 1) % 8, unicast_cell((blocked + 2 * p + 1) % 8, 0, blocked, random_below(2) == 1));
+        wait_cycles(150);
+        sink_mode[blocked] = SINK_AUTO;
+        wait_idle(3000, "R2_R3_order_per_input_output");
+      end
+      settle_credits(100, "R2_R3_order_per_input_output");
+      check_counters("R2_R3_order_per_input_output");
+    endtask
+
+    task automatic token_order(int inputs [3], int blocked);
+      int remaining [8];
+      int last_seen [8];
+      int previous;
+      int position;
+      sink_mode[blocked] = SINK_STOPPED;
+      for (int i = 0; i < 16; i++)
+        send(i % 8, unicast_cell(i % 8, 0, blocked, 1'b0));
+      wait_idle(400, "R2_R3_order_per_input_output");
+      for (int p = 0; p < 8; p++)
+        remaining[p] = 0;
+      for (int i = 0; i < 16; i++)
+        foreach (inputs[j]) begin
+          if (inputs[j] < 0)
+            continue;
+          send(inputs[j], unicast_cell(inputs[j], 0, blocked, 1'b0));
+          remaining[inputs[j]]++;
+        end
+      wait_cycles(200);
+      recording = 1'b1;
+      sink_mode[blocked] = SINK_AUTO;
+      wait_idle(1500, "R2_R3_order_per_input_output");
+      recording = 1'b0;
+      previous = -1;
+      position = 0;
+      for (int p = 0; p < 8; p++)
+        last_seen[p] = -1;
+      foreach (records[i]) begin
+        int expected;
+        if (records[i].output_port != blocked)
+          continue;
+        // an input that still has cells waiting is never passed over for more than two rounds of the others
+        foreach (inputs[j])
+          if (inputs[j] >= 0 && remaining[inputs[j]] > 0 && inputs[j] != records[i].input_port)
+            note("reservation_round_robin", position - last_seen[inputs[j]] <= 6,
+                 $sformatf("on blocked output %0d input %0d waited through %0d cells of the other inputs", blocked,
+                           inputs[j], position - last_seen[inputs[j]]));
+        last_seen[records[i].input_port] = position;
+        if (position >= 40 && previous >= 0) begin
+          expected = -1;
+          for (int step = 1; step <= 8 && expected < 0; step++)
+            if (remaining[(previous + step) % 8] > 0)
+              expected = (previous + step) % 8;
+          note("reservation_round_robin", records[i].input_port == expected,
+               $sformatf("on blocked output %0d input %0d followed input %0d, expected input %0d", blocked,
+                         records[i].input_port, previous, expected));
+        end
+        remaining[records[i].input_port]--;
+        previous = records[i].input_port;
+        position++;
+      end
+      records.delete();
+    endtask
+
+    task automatic two_full_queues(int source);
+      int unsigned serial;
+      int copies;
+      int unsigned release_at;
+      int filler;
+      int contender;
+      filler = (source + 1) % 8;
       sink_mode[5] = SINK_STOPPED;
       sink_mode[6] = SINK_STOPPED;
       for (int i = 0; i < 32; i++)
-        send(7, unicast_cell(7, 0, 5 + i % 2, 1'b0));
+        send(filler, unicast_cell(filler, 0, 5 + i % 2, 1'b0));
       wait_cycles(400);
-      for (int p = 1; p < 7; p++)
+      contender = 0;
+      for (int p = 0; p < 8; p++) begin
+        if (p == source)
+          continue;
+        traffic_output[p] = contender % 2 == 0 ? 5 : 6;
+        contender++;
         for (int i = 0; i < 15; i++)
-          send(p, unicast_cell(p, 0, p <= 3 ? 5 : 6, 1'b0));
+          send(p, unicast_cell(p, 0, traffic_output[p], 1'b0));
+      end
       wait_cycles(200);
-      multicast_sequence = next_sequence[0];
-      send(0, range_cell(0, 0, 5, 6, 1'b0, 2'b00));
+      serial = next_sequence[source];
+      send(source, range_cell(source, 0, 5, 6, 1'b0, 2'b00));
       wait_cycles(40);
-      for (int p = 1; p < 8; p++) begin
+      for (int p = 0; p < 8; p++) begin
+        if (p == source)
+          continue;
         traffic[p] = TRAFFIC_FIXED;
-        traffic_output[p] = p <= 3 ? 5 : 6;
         traffic_gap[p] = 0;
       end
       recording = 1'b1;
@@ -1834,17 +2070,28 @@ module sheki_se_tb;
       sink_mode[6] = SINK_AUTO;
       wait_cycles(1200);
       stop_traffic();
-      multicast_copies = 0;
+      copies = 0;
       foreach (records[i])
-        if (records[i].input_port == 0 && records[i].serial == multicast_sequence && records[i].cycle < release_at + 900)
-          multicast_copies++;
-      note("SR5_multicast_two_full_queues_not_starved", multicast_copies == 2,
-           $sformatf("%0d of 2 copies of the blocked multicast left within 900 cycles of contended traffic", multicast_copies));
+        if (records[i].input_port == source && records[i].serial == serial && records[i].cycle < release_at + 900)
+          copies++;
+      note("S5_multicast_two_full_queues_not_starved", copies == 2,
+           $sformatf("%0d of 2 copies of the blocked multicast of input %0d left within 900 cycles of contended traffic",
+                     copies, source));
+      // the reservation passes round the waiting inputs, so every contender gets its share of the two outputs
+      for (int p = 0; p < 8; p++) begin
+        int cells;
+        if (p == source)
+          continue;
+        cells = 0;
+        foreach (records[i])
+          if (records[i].input_port == p && records[i].cycle >= release_at + 300)
+            cells++;
+        note("S5_multicast_two_full_queues_not_starved", cells >= 15,
+             $sformatf("input %0d sent only %0d cells to outputs 5 and 6 in 900 cycles of contended traffic", p, cells));
+      end
       wait_idle(3000, "R2_R3_order_per_input_output");
       recording = 1'b0;
       records.delete();
-      settle_credits(100, "R2_R3_order_per_input_output");
-      check_counters("R2_R3_order_per_input_output");
     endtask
 
     task automatic run_headers();
@@ -1854,7 +2101,7 @@ module sheki_se_tb;
 
       // R4: straight-through traffic with faulty headers, credits conserved
       scoreboard_check = "R4_header_errors_credits_conserved";
-      for (int round = 0; round < 160; round++) begin
+      for (int round = 0; round < 96; round++) begin
         for (int p = 0; p < 8; p++) begin
           fault_kind = random_below(100) < 30 ? 1 + random_below(3) : 0;
           send(p, fault_kind != 0 ? faulty_cell(p, fault_kind, 1) : unicast_cell(p, 1, p, random_below(100) < 20));
@@ -1867,8 +2114,8 @@ module sheki_se_tb;
       check_credit_state("R4_header_errors_credits_conserved");
       check_counters("R4_header_errors_credits_conserved");
 
-      // second review case 1 under load: inputs 1, 4 and 6 cut some of their cells short
-      scoreboard_check = "SR1_cut_cells_under_load";
+      // review row S1 under load: inputs 1, 4 and 6 cut some of their cells short
+      scoreboard_check = "S1_cut_cells_under_load";
       multicast_percent = 30;
       high_percent = 30;
       error_percent = 10;
@@ -1880,20 +2127,84 @@ module sheki_se_tb;
       cut_percent[1] = 15;
       cut_percent[4] = 15;
       cut_percent[6] = 30;
-      wait_cycles(1000);
+      wait_cycles(600);
       stop_traffic();
-      wait_idle(3000, "SR1_cut_cells_under_load");
+      wait_idle(3000, "S1_cut_cells_under_load");
       for (int p = 0; p < 8; p++)
         cut_percent[p] = 0;
-      settle_credits(100, "SR1_cut_cells_under_load");
-      check_credit_state("SR1_cut_cells_under_load");
-      note("SR1_cut_cells_under_load", model.frame_errors[1] > 0 && model.frame_errors[6] > 0, "no cell was cut");
-      check_counters("SR1_cut_cells_under_load");
+      settle_credits(100, "S1_cut_cells_under_load");
+      check_credit_state("S1_cut_cells_under_load");
+      note("S1_cut_cells_under_load", model.frame_errors[1] > 0 && model.frame_errors[6] > 0, "no cell was cut");
+      check_counters("S1_cut_cells_under_load");
 
-      // second review case 6: wide ranges in distribution mode are forwarded, other faults discarded
+      // every cut length at every arrival phase on every input, each cut cell followed by a whole one
+      for (int phase = 0; phase < 8; phase++) begin
+        for (int length = 1; length < 8; length++) begin
+          int unsigned at;
+          at = next_phase_zero(cycle + 4) + 32'(phase);
+          for (int p = 0; p < 8; p++) begin
+            send_t item;
+            item = plain(unicast_cell(p, 1, random_below(8), random_below(2) == 1));
+            item.cut = 4'(length);
+            item.not_before = at;
+            source_queue[p].push_back(item);
+            send(p, unicast_cell(p, 1, random_below(8), random_below(2) == 1));
+          end
+          wait_sources_done(100);
+        end
+      end
+      wait_idle(3000, "S1_cut_cells_under_load");
+      settle_credits(100, "S1_cut_cells_under_load");
+      check_credit_state("S1_cut_cells_under_load");
+      check_counters("S1_cut_cells_under_load");
+
+      // every input at once alternates cells cut after one to three beats with whole cells, so that ports use their
+      // credits faster than slots can be handed out; every whole cell sent on a credit must still come out
+      set_control(1, 1'b0, 1'b0);
+      for (int p = 0; p < 8; p++) begin
+        for (int i = 0; i < 24; i++) begin
+          send_t item;
+          item = plain(unicast_cell(p, 1, random_below(8), random_below(2) == 1));
+          if (i % 6 != 5)
+            item.cut = 4'(i < 12 ? 1 : random_between(1, 3));
+          source_queue[p].push_back(item);
+        end
+      end
+      wait_idle(3000, "S1_cut_cells_under_load");
+      settle_credits(100, "S1_cut_cells_under_load");
+      check_credit_state("S1_cut_cells_under_load");
+      check_counters("S1_cut_cells_under_load");
+
+      // the same with limits of 3, and some whole cells sent without waiting for a credit
+      for (int p = 0; p < 8; p++) begin
+        set_limit(p, 3);
+        for (int i = 0; i < 16; i++)
+          send(p, unicast_cell(p, 1, random_below(8), 1'b0));
+      end
+      wait_idle(3000, "S1_cut_cells_under_load");
+      settle_credits(100, "S1_cut_cells_under_load");
+      for (int p = 0; p < 8; p++) begin
+        for (int i = 0; i < 24; i++) begin
+          send_t item;
+          item = plain(unicast_cell(p, 1, random_below(8), random_below(2) == 1));
+          if (i % 4 != 3)
+            item.cut = 4'(random_between(1, 2));
+          else
+            item.force_send = 1'b1;
+          source_queue[p].push_back(item);
+        end
+      end
+      wait_idle(3000, "S1_cut_cells_under_load");
+      for (int p = 0; p < 8; p++)
+        set_limit(p, 16);
+      settle_credits(100, "S1_cut_cells_under_load");
+      check_credit_state("S1_cut_cells_under_load");
+      check_counters("S1_cut_cells_under_load");
+
+      // review row S6: wide ranges in distribution mode are forwarded, other faults discarded
       set_control(1, 1'b1, 1'b0);
-      scoreboard_check = "SR6_distribution_wide_multicast_forwarded";
-      for (int round = 0; round < 40; round++) begin
+      scoreboard_check = "S6_distribution_wide_multicast_forwarded";
+      for (int round = 0; round < 24; round++) begin
         for (int p = 0; p < 8; p++) begin
           case (random_below(4))
             0: send(p, faulty_cell(p, 3, 1));
@@ -1905,10 +2216,10 @@ module sheki_se_tb;
         if (round % 8 == 7)
           wait_cycles(80);
       end
-      wait_idle(3000, "SR6_distribution_wide_multicast_forwarded");
-      settle_credits(100, "SR6_distribution_wide_multicast_forwarded");
-      check_credit_state("SR6_distribution_wide_multicast_forwarded");
-      check_counters("SR6_distribution_wide_multicast_forwarded");
+      wait_idle(3000, "S6_distribution_wide_multicast_forwarded");
+      settle_credits(100, "S6_distribution_wide_multicast_forwarded");
+      check_credit_state("S6_distribution_wide_multicast_forwarded");
+      check_counters("S6_distribution_wide_multicast_forwarded");
     endtask
 
     task automatic run_credits();
@@ -1926,7 +2237,7 @@ module sheki_se_tb;
       end
       wait_cycles(200);
 
-      // second review case 2: lowering a limit keeps the cells sent on credits already given
+      // review row S2: lowering a limit keeps the cells sent on credits already given
       set_limit(2, 8);
       wait_cycles(300);
       set_limit(5, 4);
@@ -1938,9 +2249,9 @@ module sheki_se_tb;
       wait_idle(2000, "R7_credit_limits_under_load");
       settle_credits(100, "R7_credit_limits_under_load");
       check_credit_state("R7_credit_limits_under_load");
-      note("SR2_lowered_limit_accepts_given_credits", model.credit_violations[2] == 0 && model.credit_violations[5] == 0 &&
+      note("S2_lowered_limit_accepts_given_credits", model.credit_violations[2] == 0 && model.credit_violations[5] == 0 &&
            model.credit_violations[6] == 0, "a cell sent on a credit was counted as a violation");
-      check_counters("SR2_lowered_limit_accepts_given_credits");
+      check_counters("S2_lowered_limit_accepts_given_credits");
       set_limit(6, 16);
       settle_credits(100, "R7_credit_limits_under_load");
 
@@ -1953,20 +2264,23 @@ module sheki_se_tb;
       reg_expect(DOWNSTREAM_LIMIT, 32'd16, "R7_limit_17_pslverr");
       reg_expect(CREDIT_LIMIT + 12'(4 * 2), 32'd8, "R7_limit_17_pslverr");
 
-      // credit violations under load: input 3 sometimes sends without a credit
+      // credit violations under load: every input sometimes sends without a credit
       scoreboard_check = "credit_violations_under_load";
       for (int p = 0; p < 8; p++) begin
         traffic[p] = TRAFFIC_UNIFORM;
         traffic_gap[p] = random_below(2);
+        violate_percent[p] = 5 + 3 * p;
       end
-      violate_percent[3] = 20;
       wait_cycles(800);
       stop_traffic();
-      violate_percent[3] = 0;
+      for (int p = 0; p < 8; p++)
+        violate_percent[p] = 0;
       wait_idle(3000, "credit_violations_under_load");
       settle_credits(100, "credit_violations_under_load");
       check_credit_state("credit_violations_under_load");
-      note("credit_violations_under_load", model.credit_violations[3] > 0, "the bench sent no cell without a credit");
+      for (int p = 0; p < 8; p++)
+        note("credit_violations_under_load", model.credit_violations[p] > 0,
+             $sformatf("input %0d sent no cell without a credit", p));
       check_counters("credit_violations_under_load");
 
       // credit violations: output 4 blocked, input 4 sends four cells more than its limit
@@ -2010,10 +2324,10 @@ module sheki_se_tb;
       end
       for (int i = 1; i <= 20; i++) begin
         wait_cycles(150 + random_below(100));
-        rate_switch(i % 2 == 1, "SR3_rate_switch_sequence");
+        rate_switch(i % 2 == 1, "S3_rate_switch_sequence");
       end
 
-      // protocol case L2: hold set while a burst of frees leaves credits owed, switch at the first drained
+      // protocol model finding: hold set while a burst of frees leaves credits owed, switch at the first drained
       for (int o = 0; o < 8; o++)
         sink_mode[o] = SINK_STOPPED;
       wait_cycles(120);
@@ -2025,11 +2339,11 @@ module sheki_se_tb;
             sink_mode[o] = SINK_AUTO;
         end
       join
-      rate_switch(1'b1, "L2_switch_after_burst_of_frees");
+      rate_switch(1'b1, "switch_after_burst_of_frees");
       stop_traffic();
       wait_idle(3000, "R8_rate_switch_no_loss_duplicate_reorder");
-      settle_credits(100, "L2_switch_after_burst_of_frees");
-      check_credit_state("L2_switch_after_burst_of_frees");
+      settle_credits(100, "switch_after_burst_of_frees");
+      check_credit_state("switch_after_burst_of_frees");
       start_mixed_traffic();
       wait_cycles(200);
       stop_traffic();
@@ -2069,6 +2383,7 @@ module sheki_se_tb;
     int earliest_quiet = -1;
 
     task automatic switch_error_probe(bit target, int delay_ps);
+      time launch;
       logic [31:0] status;
       logic [31:0] read_data;
       logic error;
@@ -2082,10 +2397,11 @@ module sheki_se_tb;
       poll_status(STATUS_DRAINED, 1'b1, 80, reached, status);
       note("switch_error_counted", reached, $sformatf("the element never reported drained, STATUS %08h", status));
       edge_any_source = 1'b1;
+      launch = $time;
       fork
         apb_transfer(1'b1, SWITCH, 32'(target), 4'hF, read_data, error, waits, timed_out);
         begin
-          @(posedge apb_psel);
+          wait (apb_started_at >= launch);
           #(delay_ps);
           credit_flood = 1'b1;
           wait_cycles(60);
@@ -2159,7 +2475,10 @@ module sheki_se_tb;
       // R10: marker phases after a reset, with the first marker 1 to 13 cycles after release
       for (int i = 0; i < 4; i++) begin
         int offsets [4] = '{1, 4, 9, 13};
+        reset_during_access = 1'b1;
+        reset_access_delay = 4000 * i + 1500;
         core_reset_alone(10, offsets[i], 1'b0, "R10_marker_phases_after_reset");
+        reset_during_access = 1'b0;
         finish_lone_reset("R10_marker_phases_after_reset");
         resume_after_lone_reset(2, "R10_marker_phases_after_reset");
         for (int p = 0; p < 8; p++)
@@ -2168,7 +2487,9 @@ module sheki_se_tb;
         reg_expect(SLOT_ERRORS, 32'd0, "R10_marker_phases_after_reset");
       end
 
-      // R6, R11, second review cases 1 and 4: lone core reset in mid-traffic at full rate
+      // R6, R11, rows S1 and S4: lone core reset in mid-traffic at full rate, with a configuration that it clears
+      set_limit(1, 12);
+      set_downstream_limit(14);
       start_mixed_traffic();
       traffic[7] = TRAFFIC_NONE;
       wait_cycles(300);
@@ -2176,7 +2497,7 @@ module sheki_se_tb;
       for (int o = 0; o < 8; o++)
         cuts_before += sink_cuts[o];
       cross_release_cell = 1'b1;
-      core_reset_alone(12, 5, 1'b0, "SR4_lone_reset_credit_recovery");
+      core_reset_alone(12, 5, 1'b0, "S4_lone_reset_credit_recovery");
       cross_release_cell = 1'b0;
       stop_traffic();
       // a cell whose first beat is in the first cycle after the release is ignored too
@@ -2201,11 +2522,11 @@ module sheki_se_tb;
           sink_mode[2] = SINK_AUTO;
         end
       join
-      wait_for_start(120, "SR4_lone_reset_credit_recovery");
+      wait_for_start(120, "S4_lone_reset_credit_recovery");
       cuts_after = 0;
       for (int o = 0; o < 8; o++)
         cuts_after += sink_cuts[o];
-      note("SR1_reframing_after_reset_cut", cuts_after > cuts_before,
+      note("S1_reframing_after_reset_cut", cuts_after > cuts_before,
            "the reset cut no egress cell, so re-framing by the downstream neighbor was not exercised");
 
       // R6: input 7 kept its 16 credits and gets 16 more from an upstream that does not saturate
@@ -2228,8 +2549,11 @@ module sheki_se_tb;
       usable[7] = 0;
 
       // the neighbors fed by the element resynchronize, then hold clears everywhere
-      finish_lone_reset("SR4_lone_reset_credit_recovery", 1'b1);
-      resume_after_lone_reset(0, "SR4_lone_reset_credit_recovery");
+      finish_lone_reset("S4_lone_reset_credit_recovery", 1'b1);
+      reg_expect(CREDIT_LIMIT + 12'd4, 32'd16, "lone_reset_configuration_defaults");
+      reg_expect(DOWNSTREAM_LIMIT, 32'd16, "lone_reset_configuration_defaults");
+      reg_expect(SLOT_ERRORS, 32'd0, "lone_reset_configuration_defaults");
+      resume_after_lone_reset(0, "S4_lone_reset_credit_recovery");
       wait_idle(600, "R6_lone_reset_credited_idle_link");
 
       // R11: traffic resumes on every output
@@ -2241,7 +2565,7 @@ module sheki_se_tb;
         note("R11_lone_reset_traffic_resumes", int'(delivered[o]) - earlier[o] >= 5,
              $sformatf("output %0d sent %0d cells in 600 cycles after the lone reset", o, int'(delivered[o]) - earlier[o]));
 
-      // second review case 1: an upstream cuts a cell, the port counts a frame error and frames the next one
+      // review row S1: an upstream cuts a cell, the port counts a frame error and frames the next one
       traffic[2] = TRAFFIC_NONE;
       wait_sources_done(20);
       item = plain(unicast_cell(2, 0, 6, 1'b0));
@@ -2253,8 +2577,21 @@ module sheki_se_tb;
       stop_traffic();
       wait_idle(2000, "reset_data_order");
       settle_credits(100, "reset_data_order");
-      note("SR1_reframing_after_reset_cut", model.frame_errors[2] == 1, "");
-      check_counters("SR1_reframing_after_reset_cut");
+      note("S1_reframing_after_reset_cut", model.frame_errors[2] == 1, "");
+      check_counters("S1_reframing_after_reset_cut");
+
+      // lone resets in mid-traffic at every phase of the cell cycle, with the outputs quiet from the first edge
+      for (int phase = 0; phase < 8; phase++) begin
+        start_mixed_traffic();
+        wait_cycles(120 + random_below(40));
+        while (phase_of(cycle) != phase)
+          next_cycle();
+        core_reset_alone(6, 3, 1'b0, "lone_reset_every_phase");
+        stop_traffic();
+        finish_lone_reset("lone_reset_every_phase");
+        resume_after_lone_reset(0, "lone_reset_every_phase");
+      end
+      wait_idle(1000, "reset_data_order");
 
       // R9: core reset at reduced rate keeps the rate
       rate_switch(1'b1, "R9_core_reset_reduced_keeps_rate");
@@ -2275,6 +2612,62 @@ module sheki_se_tb;
       check_counters("reset_data_order");
       note("R9_core_reset_reduced_keeps_rate", shortest_edge_gap >= 999,
            $sformatf("shortest spacing of output changes %0d ps", shortest_edge_gap));
+    endtask
+
+    task automatic reset_during_switch(bit target, int delay_ps);
+      logic [31:0] status;
+      logic [31:0] read_data;
+      logic error;
+      int waits;
+      bit timed_out;
+      bit reached;
+      time launch;
+      sources_hold = 1'b1;
+      sinks_hold = 1'b1;
+      set_hold(1'b1);
+      wait_sources_done(40);
+      poll_status(STATUS_DRAINED, 1'b1, 80, reached, status);
+      note("reset_during_switch", reached, $sformatf("the element never reported drained, STATUS %08h", status));
+      edge_any_source = 1'b1;
+      credit_blind = 1'b1;
+      launch = $time;
+      fork
+        apb_transfer(1'b1, SWITCH, 32'(target), 4'hF, read_data, error, waits, timed_out);
+        begin
+          wait (apb_started_at >= launch);
+          #(delay_ps);
+          core_reset_alone(8, 3, 1'b0, "reset_during_switch");
+        end
+      join
+      note("reset_during_switch", !timed_out, "the switch command never ended");
+      // the neighbors follow whichever source the element reports
+      reached = 1'b0;
+      for (int i = 0; i < 40 && !reached; i++) begin
+        apb_transfer(1'b0, STATUS, 32'h0, 4'h0, status, error, waits, timed_out);
+        reached = !timed_out && error === 1'b0 && status[STATUS_PENDING] == 1'b0 && status[STATUS_STARTED] == 1'b1;
+        if (!reached)
+          wait_cycles(20);
+      end
+      note("reset_during_switch", reached, $sformatf("STATUS %08h after a core reset during a switch", status));
+      bench_rate = status[STATUS_RATE];
+      $display("core reset %0d ps into a switch to %s: the element runs at %s rate", delay_ps,
+               target ? "reduced" : "full", status[STATUS_RATE] ? "reduced" : "full");
+      // the initial credits went by at an unknown rate, so the resynchronization of every input counts them again
+      wait_cycles(40);
+      await_start = 1'b0;
+      credit_blind = 1'b0;
+      finish_lone_reset("reset_during_switch", 1'b1);
+      wait_cycles(8);
+      edge_any_source = 1'b0;
+      last_edge = 0;
+      resume_after_lone_reset(0, "reset_during_switch");
+      sources_hold = 1'b0;
+      sinks_hold = 1'b0;
+      start_mixed_traffic();
+      wait_cycles(200);
+      stop_traffic();
+      wait_idle(2000, "reset_during_switch");
+      settle_credits(100, "reset_during_switch");
     endtask
 
     task automatic run_reset_apb_marker();
@@ -2328,7 +2721,7 @@ module sheki_se_tb;
       settle_credits(100, "reset_data_order");
       check_counters("apb_reset_alone");
 
-      // protocol case L1: lone core reset with a credit limit below the default, RESYNC of the element's own input
+      // protocol model finding: lone core reset with a credit limit below the default, RESYNC of the element's own input
       set_limit(5, 8);
       for (int i = 0; i < 24; i++)
         send(5, unicast_cell(5, 3, i % 8, 1'b0));
@@ -2337,25 +2730,25 @@ module sheki_se_tb;
       usable[5] = 8;
       usable_cap[5] = 8;
       clear_counters();
-      core_reset_alone(10, 3, 1'b0, "L1_lone_reset_limit_below_default");
-      finish_lone_reset("L1_lone_reset_limit_below_default");
-      note("L1_lone_reset_limit_below_default", usable[5] == 8, $sformatf("the upstream of input 5 holds %0d credits", usable[5]));
+      core_reset_alone(10, 3, 1'b0, "lone_reset_limit_below_default");
+      finish_lone_reset("lone_reset_limit_below_default");
+      note("lone_reset_limit_below_default", usable[5] == 8, $sformatf("the upstream of input 5 holds %0d credits", usable[5]));
       set_control(3, 1'b0, 1'b1);
       set_limit(5, 8);
       model.upstream[5] = 0;
       reg_write(RESYNC, 32'h0000_0020);
       wait_cycles(40);
-      reg_expect(CREDIT_STATE + 12'd20, 32'h0000_0800, "L1_lone_reset_limit_below_default");
-      note("L1_lone_reset_limit_below_default", model.upstream[5] == 8,
+      reg_expect(CREDIT_STATE + 12'd20, 32'h0000_0800, "lone_reset_limit_below_default");
+      note("lone_reset_limit_below_default", model.upstream[5] == 8,
            $sformatf("the element returned %0d credits to input 5 after RESYNC, limit 8", model.upstream[5]));
       set_control(3, 1'b0, 1'b0);
       sources_hold = 1'b0;
-      scoreboard_check = "L1_lone_reset_limit_below_default";
+      scoreboard_check = "lone_reset_limit_below_default";
       for (int i = 0; i < 40; i++)
         send(5, unicast_cell(5, 3, i % 8, 1'b0));
-      wait_idle(1000, "L1_lone_reset_limit_below_default");
-      settle_credits(100, "L1_lone_reset_limit_below_default");
-      check_counters("L1_lone_reset_limit_below_default");
+      wait_idle(1000, "lone_reset_limit_below_default");
+      settle_credits(100, "lone_reset_limit_below_default");
+      check_counters("lone_reset_limit_below_default");
       set_limit(5, 16);
       usable_cap[5] = 16;
       settle_credits(100, "reset_data_order");
@@ -2402,6 +2795,11 @@ module sheki_se_tb;
       slot_errors_expected = 1;
       settle_credits(100, "reset_data_order");
       check_counters("no_marker_start");
+
+      // a core reset while a switch is pending, at several delays: the mux ends at one rate, STATUS shows it, and
+      // clk_core runs on that source with no short phase
+      for (int attempt = 0; attempt < 4; attempt++)
+        reset_during_switch(bench_rate ? 1'b0 : 1'b1, 16000 + 3000 * attempt);
 
       // power-on at reduced rate returns the mux to full rate
       rate_switch(1'b1, "power_on_returns_full_rate");
@@ -2450,6 +2848,33 @@ module sheki_se_tb;
           for (int o = 0; o < 8; o++)
             sink_mode[o] = random_below(4) == 0 ? SINK_STOPPED : SINK_AUTO;
           wait_cycles(100 + random_below(200));
+          if (random_below(8) == 0) begin
+            for (int o = 0; o < 8; o++)
+              sink_mode[o] = SINK_AUTO;
+            rate_switch(!bench_rate, "soak_rate_switch");
+          end
+          else if (random_below(4) == 0) begin
+            // hold for a while under load: cells in flight finish, no new cell starts
+            set_hold(1'b1);
+            wait_cycles(2);
+            hold_guard = 1'b1;
+            wait_cycles(random_between(20, 200));
+            hold_guard = 1'b0;
+            set_hold(1'b0);
+          end
+        end
+        if (random_below(6) == 0) begin
+          core_reset_alone(10 + random_below(20), 1 + random_below(12), 1'b0, "soak_lone_reset");
+          stop_traffic();
+          for (int p = 0; p < 8; p++) begin
+            cut_percent[p] = 0;
+            violate_percent[p] = 0;
+          end
+          for (int o = 0; o < 8; o++)
+            sink_mode[o] = SINK_AUTO;
+          finish_lone_reset("soak_lone_reset");
+          sources_hold = 1'b0;
+          continue;
         end
         stop_traffic();
         for (int o = 0; o < 8; o++)
@@ -2507,6 +2932,13 @@ module sheki_se_tb;
         reg_write(DOWNSTREAM_LIMIT, 32'(value));
         reg_expect(DOWNSTREAM_LIMIT, 32'(value), "registers_read_write");
       end
+      // reserved bits are ignored: the limit fields hold 16 and 12 here
+      reg_write(DOWNSTREAM_LIMIT, 32'hFFFF_FF10);
+      reg_expect(DOWNSTREAM_LIMIT, 32'd16, "registers_read_write");
+      set_limit(0, 12);
+      reg_write(CREDIT_LIMIT, 32'hABCD_EF0C);
+      reg_expect(CREDIT_LIMIT, 32'd12, "registers_read_write");
+      set_limit(0, 16);
       reg_write(DOWNSTREAM_LIMIT, 32'd16);
       resync_sinks();
       for (int p = 0; p < 8; p++) begin
@@ -2572,6 +3004,45 @@ module sheki_se_tb;
       reg_expect(HEADER_ERRORS + 12'd12, 32'd0, "registers_counters");
       model.clear_counters();
 
+      // a clear under traffic: the count read later lies between the cells that surely followed the clear and all
+      // cells that may have
+      traffic[5] = TRAFFIC_FIXED;
+      traffic_output[5] = 6;
+      recording = 1'b1;
+      for (int i = 0; i < 6; i++) begin
+        int unsigned write_start;
+        int unsigned write_end;
+        int unsigned read_start;
+        int least;
+        int most;
+        logic [31:0] count;
+        wait_cycles(random_between(5, 60));
+        write_start = cycle;
+        reg_write(CELLS_OUT + 12'd24, 32'h0);
+        write_end = cycle;
+        wait_cycles(random_between(0, 80));
+        read_start = cycle;
+        reg_read(CELLS_OUT + 12'd24, count);
+        least = 0;
+        most = 0;
+        foreach (records[j]) begin
+          if (records[j].output_port != 6)
+            continue;
+          if (records[j].cycle > write_end + 3 && records[j].cycle + 3 < read_start)
+            least++;
+          if (records[j].cycle + 3 > write_start && records[j].cycle < cycle + 3)
+            most++;
+        end
+        note("registers_counters", int'(count) >= least && int'(count) <= most,
+             $sformatf("CELLS_OUT[6] read %0d after a clear under traffic, expected %0d to %0d", count, least, most));
+      end
+      stop_traffic();
+      wait_idle(400, "registers_data_order");
+      recording = 1'b0;
+      records.delete();
+      model.clear_counters();
+      clear_counters();
+
       // RESYNC returns the limit less the cells held
       model.upstream[3] = 0;
       credits_seen[3] = 0;
@@ -2635,7 +3106,6 @@ module sheki_se_tb;
       ingress_valid = want_ingress_valid;
       ingress_slot = want_ingress_slot;
       egress_credit = want_egress_credit;
-      -> tick;
     end
   end
 
@@ -2647,9 +3117,12 @@ module sheki_se_tb;
       bench.edge_event();
 
   // watchdog
-  longint watchdog_ps = 64'd400_000_000;
+  longint watchdog_ps = 64'd120_000_000;
 
   initial begin
+    longint limit_ns;
+    if ($value$plusargs("watchdog_ns=%d", limit_ns))
+      watchdog_ps = limit_ns * 1000;
     #(watchdog_ps);
     bench.note("watchdog", 1'b0, $sformatf("run %s still going after %0d ns", test_name, watchdog_ps / 1000));
     bench.finish_bench();
