@@ -37,7 +37,7 @@ full pass of the flow.
      - medium
      - Only the FIFO head is staged, never before its bank 0 is written, and a descriptor skips the
        FIFO storage only while the FIFO is empty.
-     - ``+test=multicast``
+     - ``+test=hotspot``
    * - R4
      - A discarded cell and the last copy of an earlier cell of the same port freed slots in one
        cycle, and one of the two credits was lost.
@@ -58,7 +58,7 @@ full pass of the flow.
      - high
      - Downstream counts capped at ``DOWNSTREAM_LIMIT``, and a cell that arrives without a credit
        is dropped and counted.
-     - ``+test=reset_core``
+     - ``+test=reset_core``, ``+test=priority``
    * - R7
      - Raising one limit to 24 and lowering another to 8 left 136 credits out for 128 slots.
      - high
@@ -78,13 +78,13 @@ full pass of the flow.
      - high
      - The mux keeps the active rate through a reset of either domain alone, and only a power-on
        reset returns it to full rate through the handshake.
-     - ``+test=reset_core`` at reduced rate
+     - ``+test=reset_core``
    * - R10
      - Credits returned at once after reset let the first beats arrive before the first marker,
        whose phase load then broke the rotations.
      - medium
      - Credits only after the first marker, or after 16 cycles without one with a slot error.
-     - ``+test=reset_apb_marker``
+     - ``+test=reset_core``, ``+test=reset_apb_marker``
    * - R11
      - After a lone core reset a downstream neighbor that held none of the element's cells owed it
        no credit, so the element's output never sent again.
@@ -147,9 +147,9 @@ full pass of the flow.
        starved.
      - medium
      - Reservation token, and all copies of a head enqueued at once.
-     - ``+test=multicast``, ``+test=hotspot``
+     - ``+test=hotspot``
    * - S6
      - Distribution mode discarded multicast cells whose range spanned several higher digits.
      - medium
      - The digit check applies in routing mode only.
-     - ``+test=distribution``
+     - ``+test=headers``

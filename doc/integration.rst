@@ -150,11 +150,12 @@ same period.
 Power feed
 ==========
 
-The block's supply pins are on M9. Its static IR drop limit of 2% per rail is its own, measured
-from ideal sources at those pins with 3 mW in each SRAM and the workload's power in the cells. The
-chip's grid adds its own drop between its supplies and the block's pins, so the chip must budget
-that drop on top of the block's 2% and feed every M9 pin along its length. The block's power and
-drop at the sign-off workload are in ``runs/``.
+The block's supply pins are the vertical M9 straps, eight of VDD and eight of VSS at a pitch of
+21.6 um. Its static IR drop limit of 2% per rail is its own, computed with an ideal source at the
+middle of each strap, 3 mW in each SRAM and the workload's power in the cells. The chip should join
+every strap, along its length where it can, which only lowers the block's drop. The chip's grid adds
+its own drop between its supplies and these pins, so the chip must budget that drop on top of the
+block's 2%. The block's power and drop at the sign-off workload are in ``runs/``.
 
 Hand-off
 ========

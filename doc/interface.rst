@@ -191,10 +191,11 @@ credit.
 
 ``ingressN_credit`` is high for one cycle for each credit returned, and may be high in consecutive
 cycles. It is driven from a register, and a pulse launched at one edge covers only cells whose beat
-0 the input register captures at a later edge, never one captured at the same edge. The pulses follow the rule of the held and upstream counts in ``doc/plan.rst`` (section
-Slots and credits). ``held`` + ``upstream`` never exceeds the limit except after the limit was
-lowered, and once every cell has left, the upstream holds exactly the limit in credits. A port that
-has not started, or is in reset, drives no pulse.
+0 the input register captures at a later edge, never one captured at the same edge. The pulses
+follow the rule of the held and upstream counts in ``doc/plan.rst`` (section Slots and credits).
+``held`` + ``upstream`` never exceeds the limit except after the limit was lowered, and once every
+cell has left, the upstream holds exactly the limit in credits. A port that has not started, or is
+in reset, drives no pulse.
 
 A port counts beats only once armed, which needs valid low for one cycle after the element starts.
 A cell whose valid falls after beat 0 and before beat 7 is cut short and counted as a frame error.
@@ -388,7 +389,8 @@ These are the outcomes wherever two requests meet on one address or resource.
        at its end, the port of 0 to 3 first. If they need more room in one queue than it has, the
        first stages and the second waits. Two stagings into one queue are written in that order.
    * - Two stagings in distribution mode in one cycle
-     - The port of 0 to 3 chooses first, and the other port counts that choice.
+     - Both count the queues as they stand at the start of the cycle, without the select of that
+       cycle. The port of 0 to 3 chooses first, and the other port counts that choice.
    * - Several frees of one input's slots in one cycle
      - ``held`` falls by the number of frees at that edge, and the credits leave one per cycle
        afterwards while the credit rule allows.

@@ -30,8 +30,9 @@ the read crossbar into its egress register. A multicast copy gets its header rew
 out. The slot is freed when its last copy is selected, and its input then returns a credit to the
 upstream neighbor.
 
-The cell is written once and copied at the reads, which is the cheapest place to copy in a shared
-buffer (Multicast ATM Switches: Survey and Performance Evaluation, section 2.3.7).
+The cell is written once and copied only at the reads, as late as the element allows, because a copy
+made late takes the fewest resources (Multicast ATM Switches: Survey and Performance Evaluation,
+section 2.3.7).
 
 .. list-table:: Units
    :header-rows: 1
@@ -101,8 +102,8 @@ Cell format
 
 A cell is eight beats of 64 bits on consecutive cycles with valid high. Beat 0 carries the header
 and beats 1 to 7 carry payload that the element never reads. The header follows the routing tag of
-the report Design of a Gigabit ATM Switch (section 2), which puts a pair of output numbers in each
-cell so that one format serves unicast, copy-by-two and copy-range.
+the report Design of a Gigabit ATM Switch (sections 2 and 2.1), which puts a pair of output numbers
+in each cell so that one format serves unicast, copy-by-two and copy-range.
 
 .. list-table:: Header (beat 0)
    :header-rows: 1
@@ -221,9 +222,12 @@ edge at which bank 0 is read.
    * - S
      - Descriptor staged. S = W when W is 2 to 8. When W is 1 the descriptor is not ready at
        edge 1, and S = 5 at the port's second staging phase
+   * - R - 1
+     - Candidate heads of the output registered, each the head that its queue has after this edge,
+       or the descriptor staged at this edge when the queue is empty
    * - R - 1 to R
-     - Select for the output, combinational from the queue heads into bank 0's read address
-       through the rotation mux
+     - Select for the output from the candidate heads, driving bank 0's read address through two
+       mux levels
    * - R
      - Bank 0 read, with R at the output's select phase and S + 1 <= R <= S + 8
    * - R + 1
@@ -236,8 +240,9 @@ next cycle has phase 1: bank 0 is written at edge 8, read at edge 16, and beat 0
 cycle after edge 17. A cell is uncontended when, at its select, the output's queues hold nothing
 ahead of it, the output has a downstream credit and hold is clear.
 
-No register can be added between the input register and the SRAM write pins, between the queue
-heads and the SRAM read address, or between the SRAM read pins and the egress register. Beat k is
+No register can be added between the input register and the SRAM write pins, between the select
+and the SRAM read address, or between the SRAM read pins and the egress register. The candidate
+heads are prepared one cycle ahead, so they add no cycle. Beat k is
 written at W + k and read at R + k with R > S >= W, so a cell is never read before it is written.
 
 Slots and credits
@@ -268,13 +273,13 @@ of the report Design of a Gigabit ATM Switch (section 2) requires of a network w
 loss. Several slots of one input can be freed in one cycle (one select and two discards at most).
 Each free lowers ``held``, and the credits go out one per cycle afterwards.
 
-Each port prefetches one free slot, and requests one only while ``upstream`` is at least 1, ``held``
-+ ``upstream`` is less than the limit, or a cell owes its slot (see Framing). The claim of an input
-on the buffer, ``held`` plus the larger of ``upstream`` and its prefetched slot (0 or 1), then never
-exceeds 16. The eight claims fit in the 128 slots, so a cell that arrives with a credit always finds
-a slot. The allocator grants up to two slots per cycle, with a find-first from the bottom and one
-from the top of the free bitmap. A served port does not ask again until it has used its slot, so
-every port is served within four cycles, well inside a cell cycle.
+Each port prefetches one free slot, and requests one only while ``upstream`` is at least 1, the sum
+of ``held`` and ``upstream`` is less than the limit, or a cell owes its slot (see Framing). The
+claim of an input on the buffer, ``held`` plus the larger of ``upstream`` and its prefetched slot (0
+or 1), then never exceeds 16. The eight claims fit in the 128 slots, so a cell that arrives with a
+credit always finds a slot. The allocator grants up to two slots per cycle, with a find-first from
+the bottom and one from the top of the free bitmap. A served port does not ask again until it has
+used its slot, so every port is served within four cycles, well inside a cell cycle.
 
 The credit resynchronization command of input p sets ``upstream`` to 0, and the port then returns
 its limit less ``held`` by the rule above. It serves a link whose upstream element has just been
@@ -388,14 +393,15 @@ Survey and Performance Evaluation, section 2.3.4):
      - 1572
      - ``834037A0ABCDEF39``
 
-In distribution mode every cell, multicast or not, goes as one unchanged copy to the output with
-the fewest queued descriptors, counting both queues of each output and every descriptor staged
-before. Ties go to the lowest output number. Of the two ports that stage in one cycle, the port of 0
-to 3 chooses first and the other counts its choice, so cells that arrive together spread over the
-outputs. A cell whose chosen queue has no room waits and chooses again at its next staging
-chance. Distribution in the first stages of the network balances the load on every
-internal link (Design of a Gigabit ATM Switch, section 2.1). The third header check does not apply
-there, because a wide range is split only in the routing stages.
+In distribution mode every cell, multicast or not, goes as one unchanged copy to the output with the
+fewest queued descriptors, counting both queues of each output as they stand at the start of the
+staging cycle. Every descriptor staged at an earlier edge counts, and a select in the same cycle is
+not yet subtracted. Ties go to the lowest output number. Of the two ports that stage in one cycle,
+the port of 0 to 3 chooses first and the other counts its choice, so cells that arrive together
+spread over the outputs. A cell whose chosen queue has no room waits and chooses again at its next
+staging chance. Distribution in the first stages of the network balances the load on every internal
+link (Design of a Gigabit ATM Switch, section 2.1). The third header check does not apply there,
+because a wide range is split only in the routing stages.
 
 Framing
 =======
@@ -498,8 +504,9 @@ in RVT), so the tree is built for 325 ps from the mux output, and the specificat
 ps from the mux and 420 ps from the pins both hold. The port clock gates sit at the first branch
 level, where each replaces a buffer, and skew stays within 80 ps. Port registers stand at the pins
 and within 30 ps of the mean clock arrival, because port budgets count from the mean arrival at the
-registers. A first clock-tree trial on the placed design at full rate gave 67 to 77 ps through the
-mux, 153 to 197 ps from the mux output and 54 ps of skew, inside these limits.
+registers. Two trial trees on the placed design gave 37 to 54 ps of skew and 274 to 434 ps from the
+clock pins, so the limit of 420 ps from the pins, and with it the delay of the mux path, is the
+figure to watch.
 
 Clock domain crossings
 ----------------------
@@ -564,7 +571,10 @@ a synchronized reset, or none, because ASAP7 has no scan flop with an asynchrono
 No port accepts a transfer while the logic behind it is in reset. A neighbor's cell that meets an
 ingress port in reset is lost, and the lone-reset sequence in ``doc/integration.rst`` holds the
 neighbors so that none is sent. While ``core_reset_n`` is low clk_core keeps running (after power-on
-it starts when the mux enables the fast side), so the synchronous resets take effect.
+it starts when the mux enables the fast side), so the synchronous resets take effect. The bank read
+and write enables are held low while the synchronized core reset is asserted, because the registers
+that drive them clear only at the first reset edge, and a read and a write of one undefined address
+must not meet before it.
 
 Scan and clock gating
 =====================
@@ -580,7 +590,8 @@ itself uses.
 The clock gates (``se_clock_gate`` on ICGx1_ASAP7_75t_R, test enable on ``scan_enable``) stop each
 ingress port's input register and alignment buffer while valid is low on its pin and the buffer is
 empty, and each egress data register while its port is idle. Valid and framing state are never
-gated.
+gated. The bank read and write enables are held low while ``scan_enable`` is 1, so that a shift
+never reads or writes the banks with the shifting register contents.
 
 Floorplan
 =========
@@ -629,32 +640,42 @@ Centred, it leaves west and east bands 58.4 um wide and north and south bands 29
     | ingress 7  |                                           | egress 7   |
     +------------+-------------------------------------------+------------+
 
-.. list-table:: Placement of the units
+.. list-table:: Placement of the units (synthesis at ``QUEUE_DEPTH`` 16)
    :header-rows: 1
-   :widths: 40 18 42
+   :widths: 40 12 12 36
 
    * - Unit
+     - Cells
      - Flops
      - Region
-   * - Ingress ports and write crossbar
-     - 7,200
+   * - Ingress ports with their descriptor FIFOs and route units
+     - 26,260
+     - 7,488
      - West band, ports in order from north to south
-   * - Egress ports, read crossbar and rewrite
-     - 552
+   * - Write and read crossbars
+     - 4,751
+     - 184
+     - West band (write) and east band (read), beside the array
+   * - Egress ports
+     - 3,457
+     - 640
      - East band, ports in order from north to south
-   * - Output scheduler and its queues
-     - 2,339
+   * - Output scheduler with its queues
+     - 17,091
+     - 2,691
      - South band and the south of the east band
    * - Slot manager
-     - 1,435
+     - 13,334
+     - 2,224
      - North band
    * - Registers, counters and bridge
+     - 8,502
      - 1,572
      - North band and the north of the east band
 
-The ingress ports hold more than half of the flops, mostly in their alignment buffers and
-descriptor FIFOs, and fill the west band at about 60%. The east band has room to spare, so the
-queues of the output scheduler spread into it next to the egress ports that read them.
+The ingress ports hold half of the flops, mostly in their alignment buffers (4,096) and descriptor
+FIFOs (3,048), and fill the west band. The east band has room to spare, so the queues of the
+output scheduler spread into it next to the egress ports that read them.
 
 Pins
 ----
@@ -719,17 +740,19 @@ Power grid
      - 5.4 um
      - Horizontal straps
    * - M7
-     - 21.6 um
+     - 10.8 um
      - Coarse vertical straps that join M6 to M8, since M6 and M8 are both horizontal
    * - M8
-     - 21.6 um
+     - 16.2 um
      - Horizontal straps
    * - M9
      - 21.6 um
      - Vertical straps, which are the block's supply pins
 
 Signals stay on M2 to M7. The M5 pitch over the macros gives each 8.36 um wide macro three straps
-of each net.
+of each net. The M7 and M8 pitches were first 21.6 um. A static drop estimate on the placed design
+then found the top row of cells and the pin channels above 2%, and halving the M7 pitch and
+narrowing the M8 pitch to 16.2 um brought the average drop from 5.3 to 2.3 mV.
 
 The static IR drop limit of 2% per rail (12.6 mV at 0.63 V) is the block's own, measured from its
 M9 supply pins with 3 mW in each SRAM and the workload's power in the cells. The chip's grid adds
@@ -801,6 +824,11 @@ only, so every figure on an SRAM path is an estimate. The kit's own ratio of SS 
 
 Port budgets count from the mean clock arrival at the port registers.
 
+The sign-off timing uses the typical view with its 10% derate, 240 ps for the read. The placed
+design meets the full-rate clock with about 80 ps to spare at that figure, so at the estimated
+310 ps the SRAM read path would keep only about 10 ps. It is the path to watch if a slow view of
+the macro appears.
+
 Sizing parameter
 ================
 
@@ -822,13 +850,13 @@ FIFOs. The plan was 32 entries, and any value from 16 to 40 is allowed.
      - 65,438
      - 13,188
    * - 16, later RTL
-     - 73,048
-     - 14,022
+     - 74,289
+     - 14,808
 
 Each entry costs about 114 flops (16 queues of a 7-bit slot pointer) and 510 cells. No value in the
 allowed range comes near the planned 50,000 placed instances, and 16 comes nearest.
 
-**Chosen value:** ``QUEUE_DEPTH`` = 16, from trial synthesis.
+**Chosen value:** ``QUEUE_DEPTH`` = 16, the default of the RTL, chosen after trial synthesis.
 
 Protocol models
 ===============
