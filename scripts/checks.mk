@@ -1,9 +1,9 @@
 CI_JOBS ?= 3
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 FLOORPLAN_CHECK = openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 FLOORPLAN_CASE = tests/cases/floorplan_bad
 
-.PHONY: ci check-floorplan check-floorplan-detailed check-floorplan-case signoff-ci signoff-early
+.PHONY: ci check-floorplan check-floorplan-detailed check-floorplan-case check-clock-tree signoff-ci signoff-early
 
 ci:
 	bash scripts/ci_steps.sh
@@ -25,6 +25,21 @@ check-floorplan:
 # after detailed placement, also no cell within a macro's keep-out
 check-floorplan-detailed:
 	env CHECK_DEF=$(BUILD)/place/$(DESIGN_NAME).def CHECK_STAGE=detailed $(FLOORPLAN_CHECK)
+
+# clock tree targets after clock tree synthesis, in both rate modes; CLOCK_TREE_SPEF replaces the placement estimate
+CLOCK_TREE_DEF ?= $(BUILD)/cts/$(DESIGN_NAME).def
+CLOCK_TREE_SPEF ?=
+
+check-clock-tree:
+	@mkdir -p $(BUILD)/clock_tree
+	@status=0; \
+	  for mode in full reduced; do \
+	    env -u SE_SCAN_ENABLE_FREE SE_MODE=$$mode CHECK_DEF=$(CLOCK_TREE_DEF) CHECK_SPEF=$(CLOCK_TREE_SPEF) SDC_FILE=$(SDC_FILE) \
+	      openroad -no_init -no_splash -threads $(CI_JOBS) -exit scripts/check_clock_tree.tcl \
+	      > $(BUILD)/clock_tree/$$mode.log 2>&1 || status=1; \
+	    grep -E "^(PASS|FAIL|FIGURE|clock tree check)|ERROR|^Error" $(BUILD)/clock_tree/$$mode.log; \
+	  done; \
+	  exit $$status
 
 # the check must fail on a bad layout and bad settings, with every expected rule
 check-floorplan-case:
