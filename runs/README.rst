@@ -1,0 +1,120 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command on the design named by its RTL state (the time of
+the working tree it read) or its commit. Slack is at the slow corner with 5% derates and the specification's
+uncertainty. Before the clock tree the clocks are ideal and wires are estimated, so hold is not judged and
+there is no overflow or DRC figure yet. Area is the standard-cell area after the stage, macros excluded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 14 12 12 10 9 9 10
+
+   * - Run
+     - Design
+     - Stage reached
+     - Full WNS (ps)
+     - Full TNS (ns)
+     - Reduced WNS (ps)
+     - Hold
+     - Overflow
+     - Area (um2)
+   * - 05:46
+     - RTL 05:43, QUEUE_DEPTH 16
+     - detailed placement
+     - -45.1
+     - -28.6
+     - +146
+     - not judged
+     - n/a
+     - not recorded
+   * - 06:18
+     - RTL 06:18
+     - detailed placement
+     - +59.4
+     - 0
+     - +186
+     - not judged
+     - n/a
+     - not recorded
+   * - 06:20
+     - RTL 06:18
+     - detailed placement
+     - +94.3
+     - 0
+     - +270
+     - not judged
+     - n/a
+     - not recorded
+   * - 06:38
+     - RTL 06:36
+     - detailed placement
+     - +77.4
+     - 0
+     - +327
+     - not judged
+     - n/a
+     - not recorded
+   * - 06:40
+     - RTL 06:36
+     - global route trial
+     - not recorded
+     - not recorded
+     - not recorded
+     - not judged
+     - 0
+     - not recorded
+   * - 06:50
+     - RTL 06:48
+     - detailed placement
+     - +71.6
+     - 0
+     - +278
+     - not judged
+     - n/a
+     - not recorded
+   * - 07:07
+     - RTL 06:58
+     - detailed placement
+     - +93.9
+     - 0
+     - +260
+     - not judged
+     - n/a
+     - not recorded
+   * - 07:13
+     - RTL 07:10, QUEUE_DEPTH 32
+     - detailed placement
+     - +77.7
+     - 0
+     - +273
+     - not judged
+     - n/a
+     - not recorded
+   * - 08:39
+     - RTL 08:35 (sign-off, layout=place)
+     - placement checks
+     - not recorded
+     - not recorded
+     - not recorded
+     - not judged
+     - n/a
+     - 11,679
+   * - final
+     - commit 73eacf2, clean clone
+     - detailed placement
+     - +79.2
+     - 0
+     - +245.2
+     - not judged
+     - n/a
+     - 11,679
+
+DRC counts start with the first routed layout. Records of the runs that decided something:
+
+- ``synthesis-queue-depth.rst``: the size at queue depths 32 and 16, and the choice of 16
+- ``placement-staging-loop.rst``: the first placements and the staging loop
+- ``power-grid-drop.rst``: the static drop estimate that set the M7 and M8 pitches
+- ``protocol-models.rst``: the Murphi runs and the two rules they changed
+- ``mutants-first-draw.rst``: the first mutant draw and the checks that answered it
+- ``trial-placement.rst``: the placement and sign-off runs at the end of the trial netlist
