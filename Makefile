@@ -21,6 +21,8 @@ SCAN_DIR = $(BUILD)/scan
 PDN_DIR = $(BUILD)/pdn
 GLOBAL_PLACE_DIR = $(BUILD)/global_place
 PLACE_DIR = $(BUILD)/place
+CTS_DIR = $(BUILD)/cts
+GLOBAL_ROUTE_DIR = $(BUILD)/global_route
 EQUIV_DIR = $(BUILD)/equiv
 
 NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
@@ -29,8 +31,10 @@ SCAN_DB = $(SCAN_DIR)/$(DESIGN_NAME).odb
 PDN_DB = $(PDN_DIR)/$(DESIGN_NAME).odb
 GLOBAL_PLACE_DB = $(GLOBAL_PLACE_DIR)/$(DESIGN_NAME).odb
 PLACE_DB = $(PLACE_DIR)/$(DESIGN_NAME).odb
+CTS_DB = $(CTS_DIR)/$(DESIGN_NAME).odb
+GLOBAL_ROUTE_DB = $(GLOBAL_ROUTE_DIR)/$(DESIGN_NAME).odb
 
-.PHONY: all synth floorplan scan pdn global_place place timing picture ci-place ci-equiv bench clean FORCE
+.PHONY: all synth floorplan scan pdn global_place place timing picture cts global_route routed_timing ci-place ci-equiv bench clean FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -42,6 +46,8 @@ scan: $(SCAN_DB)
 pdn: $(PDN_DB)
 global_place: $(GLOBAL_PLACE_DB)
 place: $(PLACE_DB) timing picture
+cts: $(CTS_DB)
+global_route: $(GLOBAL_ROUTE_DB) routed_timing
 
 # Each stage has a stamp that holds the hash of its inputs' content and of its
 # settings. The stamp is rewritten only when that hash changes, so a stage runs
@@ -148,6 +154,50 @@ $(PICTURE): $(PLACE_DB) flow/picture.tcl
 	  PICTURE_LAYERS="" PICTURE_WIDTH=640 \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
 
+# clock tree, then setup and hold repair at the slow and fast corners against
+# the tree's own latencies; the post-tree DEF is what the clock tree check reads
+CORNER_SETTINGS = $(LAYOUT_SETTINGS) FAST_LIB_FILES
+CTS_SETTINGS = $(CORNER_SETTINGS) MACRO_CLOCK_PINS CLOCK_BUFFERS CLOCK_ROOT_BUFFER CLOCK_WIRE_LAYER \
+  CLOCK_MAX_SKEW CLOCK_ROOT_REACH SRAM_CLOCK_BUFFER SETUP_MARGIN HOLD_MARGIN SDC_FILE SE_MODE SE_SCAN_ENABLE_FREE
+
+$(CTS_DIR)/inputs.sha: $(PLACE_DB) FORCE
+	$(call stamp,$(PLACE_DB) $(SDC_INPUTS) flow/corners.tcl flow/cts.tcl,\
+	  $(call settings,$(CTS_SETTINGS)))
+
+$(CTS_DB): $(CTS_DIR)/inputs.sha
+	@echo "clock tree: $(CTS_DIR)"
+	@env RESULTS_DIR=$(CTS_DIR) INPUT_DB=$(PLACE_DB) SDC_FILE=$(SDC_FILE) \
+	  $(call run_layout,flow/cts.tcl,$(CTS_DIR)/cts.log)
+
+# global routing, with a last repair on the routed wires
+GLOBAL_ROUTE_SETTINGS = $(CORNER_SETTINGS) CLOCK_WIRE_LAYER ROUTING_LAYER_ADJUSTMENT UPPER_LAYERS \
+  UPPER_LAYER_ADJUSTMENT CONGESTION_ITERATIONS ROUTED_SETUP_MARGIN HOLD_MARGIN SDC_FILE SE_MODE SE_SCAN_ENABLE_FREE
+
+$(GLOBAL_ROUTE_DIR)/inputs.sha: $(CTS_DB) FORCE
+	$(call stamp,$(CTS_DB) $(SDC_INPUTS) flow/corners.tcl flow/global_route.tcl,\
+	  $(call settings,$(GLOBAL_ROUTE_SETTINGS)))
+
+$(GLOBAL_ROUTE_DB): $(GLOBAL_ROUTE_DIR)/inputs.sha
+	@echo "global route: $(GLOBAL_ROUTE_DIR)"
+	@env RESULTS_DIR=$(GLOBAL_ROUTE_DIR) INPUT_DB=$(CTS_DB) SDC_FILE=$(SDC_FILE) \
+	  $(call run_layout,flow/global_route.tcl,$(GLOBAL_ROUTE_DIR)/global_route.log)
+
+# timing of the routed design in each rate mode, on the routes' parasitics,
+# one corner a session: setup at the slow corner, hold at the fast one
+ROUTED_TIMING = full_slow full_fast reduced_slow reduced_fast
+
+routed_timing: $(foreach run,$(ROUTED_TIMING),$(GLOBAL_ROUTE_DIR)/timing_$(run).rpt)
+
+$(GLOBAL_ROUTE_DIR)/timing_%.sha: $(GLOBAL_ROUTE_DB) FORCE
+	$(call stamp,$(GLOBAL_ROUTE_DB) $(SDC_INPUTS) flow/corners.tcl flow/routed_timing.tcl,\
+	  $(call settings,$(CORNER_SETTINGS) CLOCK_WIRE_LAYER SE_SCAN_ENABLE_FREE) $*)
+
+$(GLOBAL_ROUTE_DIR)/timing_%.rpt: $(GLOBAL_ROUTE_DIR)/timing_%.sha
+	@env INPUT_DB=$(GLOBAL_ROUTE_DB) SDC_FILE=$(SDC_FILE) SE_MODE=$(firstword $(subst _, ,$*)) \
+	  TIMING_CORNER=$(lastword $(subst _, ,$*)) REPORT_FILE=$@ \
+	  $(call run_layout,flow/routed_timing.tcl,$(GLOBAL_ROUTE_DIR)/timing_$*.log)
+	@echo "routed timing $*: $$(head -4 $@ | tr '\n' ' ')"
+
 # continuous integration: the flow through global placement, which must time
 # every endpoint and match every constraint in each mode as sign-off reads
 # them (scan_enable held), keep the macros legal and connect every supply pin
@@ -193,7 +243,8 @@ bench:
 	[ $$failed -eq 0 ]
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(SCAN_DIR) $(PDN_DIR) $(GLOBAL_PLACE_DIR) $(PLACE_DIR) $(EQUIV_DIR) \
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(SCAN_DIR) $(PDN_DIR) $(GLOBAL_PLACE_DIR) $(PLACE_DIR) $(CTS_DIR) \
+	  $(GLOBAL_ROUTE_DIR) $(EQUIV_DIR) \
 	  $(BENCH_DIR)
 
 include protocol/model.mk

@@ -56,3 +56,29 @@ export SCAN_NOT_LAST = *first_stage*
 export PLACE_DENSITY = 0.65
 export PORT_BUFFER = BUFx4_ASAP7_75t_L
 export SETUP_MARGIN = 50
+
+# corners behind the clock tree: slow for setup, fast for hold; the register
+# file has one view, which both read
+fast_libs = $(foreach vt,$(1),$(foreach group,$(CELL_GROUPS),$(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib*)))))
+export FAST_LIB_FILES = $(call fast_libs,$(LAYOUT_VT)) $(MACRO_LIB)
+
+# clock tree: slvt buffers, trunks priced on m5; the register files get leaf
+# buffers of their own on the register tree
+export CLOCK_BUFFERS = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
+export CLOCK_WIRE_LAYER = M5
+export CLOCK_MAX_SKEW = 40
+export CLOCK_ROOT_REACH = 10
+export MACRO_CLOCK_PINS = wclk rclk
+export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
+export HOLD_MARGIN = 20
+
+# global route: a quarter of each layer kept back for the detailed router's
+# pin access and vias, but less on m5 to m7, which alone pass over the
+# register files, where there are no pins; a smaller setup margin than before
+# the tree, since the wires are known
+export ROUTING_LAYER_ADJUSTMENT = 0.25
+export UPPER_LAYERS = M5-M7
+export UPPER_LAYER_ADJUSTMENT = 0.10
+export CONGESTION_ITERATIONS = 50
+export ROUTED_SETUP_MARGIN = 20
