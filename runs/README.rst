@@ -100,7 +100,7 @@ there is no overflow or DRC figure yet. Area is the standard-cell area after the
      - not judged
      - n/a
      - 11,679
-   * - final
+   * - placement
      - commit 73eacf2, clean clone
      - detailed placement
      - +79.2
@@ -109,6 +109,15 @@ there is no overflow or DRC figure yet. Area is the standard-cell area after the
      - not judged
      - n/a
      - 11,679
+   * - global route
+     - commit 7b38ee2, clean clone
+     - global route
+     - +25.4
+     - 0
+     - +233.5
+     - +17.2 ps at FF
+     - 6 edges
+     - not recorded
 
 DRC counts start with the first routed layout. Records of the runs that decided something:
 
@@ -118,3 +127,4 @@ DRC counts start with the first routed layout. Records of the runs that decided 
 - ``protocol-models.rst``: the Murphi runs and the two rules they changed
 - ``mutants-first-draw.rst``: the first mutant draw and the checks that answered it
 - ``trial-placement.rst``: the placement and sign-off runs at the end of the trial netlist
+- ``clock-tree-global-route.rst``: the clock tree and global route stages
