@@ -53,3 +53,15 @@ dict for {index inst} $banks {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   puts [format "macros: bank %d %s at %.3f %.3f %s" $index [$inst getName] $x $y $orientation]
 }
+
+# the gap between the rows is the only lane on m2 and m4 from the west half
+# into the pin channels; a soft blockage keeps the global placer out of it so
+# that its tracks stay for the crossbar wires, while legalization and repair
+# may still use it
+set south_top [expr {[[[dict get $banks 4] getBBox] yMax] / double($dbu)}]
+set north_bottom [expr {[[[dict get $banks 0] getBBox] yMin] / double($dbu)}]
+set west_edge [expr {[[[dict get $banks 0] getBBox] xMin] / double($dbu) - $::env(MACRO_HALO)}]
+set east_edge [expr {[[[dict get $banks 3] getBBox] xMax] / double($dbu) + $::env(MACRO_HALO)}]
+create_blockage -region [list $west_edge $south_top $east_edge $north_bottom] -soft
+puts [format "macros: row gap %.2f to %.2f um, soft blockage from %.2f to %.2f um" \
+  $south_top $north_bottom $west_edge $east_edge]

@@ -9,7 +9,7 @@ proc result {name passed text} {
   }
 }
 
-# targets of the specification, in ps at the slow corner
+# targets of the specification, in ps, held at the slow and the fast corner
 set most_skew 80.0
 set most_from_mux 350.0
 set most_from_pins 420.0
@@ -19,7 +19,8 @@ foreach lef $::env(SC_LEF) {
   read_lef $lef
 }
 read_lef $::env(MACRO_LEF)
-foreach lib $::env(SLOW_LIB_FILES) {
+set corner $::env(CHECK_CORNER)
+foreach lib $::env([dict get {slow SLOW_LIB_FILES fast FAST_LIB_FILES} $corner]) {
   read_liberty $lib
 }
 read_def $::env(CHECK_DEF)
@@ -34,7 +35,7 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
 }
 
 # late arrivals of the rising edge, from the source clock pin, at every register and SRAM clock pin of clk_core
-set mode $::env(SE_MODE)
+set mode $::env(SE_MODE)_$corner
 set sinks [all_registers -rise_clock clk_core -edge_triggered -clock_pins]
 foreach macro [get_cells -filter "ref_name == $::env(MACRO_NAME)" *] {
   foreach pin [get_pins -of_objects $macro -filter "direction == input"] {

@@ -19,6 +19,7 @@ set target_aspect 1.3
 set signal_layers {M1 M2 M3 M4 M5 M6 M7}
 set pin_layers {west M4 east M4 north M5}
 set scan_chains 16
+set most_slvt_pct 28.0
 
 # flow settings
 result settings/utilization [expr {$::env(CORE_UTILIZATION) == $target_utilization}] \
@@ -140,6 +141,28 @@ foreach inst $macros {
 }
 result keepouts [expr {[llength $intruders] == 0}] \
   "[llength $intruders] rows or cells within $::env(MACRO_HALO) um of a macro [lrange $intruders 0 4]"
+
+# threshold voltage mix of the logic, once repair has sized it; taps, fill
+# and decaps are not logic
+if {$::env(CHECK_STAGE) eq "detailed"} {
+  set logic_cells 0
+  set slvt_cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+      continue
+    }
+    incr logic_cells
+    if {[string match *_ASAP7_75t_SL $name]} {
+      incr slvt_cells
+    }
+  }
+  set slvt_pct [expr {$logic_cells ? 100.0 * $slvt_cells / $logic_cells : 100.0}]
+  puts [format "FIGURE slvt_pct %.2f" $slvt_pct]
+  result cells/slvt_share [expr {$logic_cells > 0 && $slvt_pct <= $most_slvt_pct}] \
+    [format "%d of %d logic cells SLVT, %.1f%%, at most %.0f%%" $slvt_cells $logic_cells $slvt_pct $most_slvt_pct]
+}
 
 # pins: ingress on the west edge and egress on the east edge on M4, the rest on the north edge on M5
 set misplaced {}

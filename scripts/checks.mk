@@ -3,7 +3,8 @@ CI_CHECKS ?= lock,design,bench,mutants
 FLOORPLAN_CHECK = openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 FLOORPLAN_CASE = tests/cases/floorplan_bad
 
-.PHONY: ci check-floorplan check-floorplan-detailed check-floorplan-case check-clock-tree signoff-ci signoff-early
+.PHONY: ci check-floorplan check-floorplan-detailed check-floorplan-case check-clock-tree check-clock-tree-case \
+  signoff-ci signoff-early
 
 ci:
 	bash scripts/ci_steps.sh
@@ -26,20 +27,35 @@ check-floorplan:
 check-floorplan-detailed:
 	env CHECK_DEF=$(BUILD)/place/$(DESIGN_NAME).def CHECK_STAGE=detailed $(FLOORPLAN_CHECK)
 
-# clock tree targets after clock tree synthesis, in both rate modes; CLOCK_TREE_SPEF replaces the placement estimate
+# clock tree targets in both rate modes at the slow and the fast corner, over
+# every register and register file clock pin; CLOCK_TREE_SPEF replaces the
+# placement estimate once the layout is extracted
 CLOCK_TREE_DEF ?= $(BUILD)/cts/$(DESIGN_NAME).def
 CLOCK_TREE_SPEF ?=
+CLOCK_TREE_DIR ?= $(BUILD)/clock_tree
+CLOCK_TREE_RUNS = full_slow full_fast reduced_slow reduced_fast
 
 check-clock-tree:
-	@mkdir -p $(BUILD)/clock_tree
+	@mkdir -p $(CLOCK_TREE_DIR)
 	@status=0; \
-	  for mode in full reduced; do \
-	    env -u SE_SCAN_ENABLE_FREE SE_MODE=$$mode CHECK_DEF=$(CLOCK_TREE_DEF) CHECK_SPEF=$(CLOCK_TREE_SPEF) SDC_FILE=$(SDC_FILE) \
+	  for run in $(CLOCK_TREE_RUNS); do \
+	    env -u SE_SCAN_ENABLE_FREE SE_MODE=$${run%_*} CHECK_CORNER=$${run#*_} CHECK_DEF=$(CLOCK_TREE_DEF) \
+	      CHECK_SPEF=$(CLOCK_TREE_SPEF) SDC_FILE=$(SDC_FILE) \
 	      openroad -no_init -no_splash -threads $(CI_JOBS) -exit scripts/check_clock_tree.tcl \
-	      > $(BUILD)/clock_tree/$$mode.log 2>&1 || status=1; \
-	    grep -E "^(PASS|FAIL|FIGURE|clock tree check)|ERROR|^Error" $(BUILD)/clock_tree/$$mode.log; \
+	      > $(CLOCK_TREE_DIR)/$$run.log 2>&1 || status=1; \
+	    grep -E "^(PASS|FAIL|FIGURE|clock tree check)|ERROR|^Error" $(CLOCK_TREE_DIR)/$$run.log || status=1; \
 	  done; \
 	  exit $$status
+
+# the same check on the placed layout, which has no tree yet, must fail
+check-clock-tree-case:
+	@$(MAKE) --no-print-directory check-clock-tree CLOCK_TREE_DEF=$(BUILD)/place/$(DESIGN_NAME).def \
+	  CLOCK_TREE_DIR=$(BUILD)/clock_tree_case CLOCK_TREE_RUNS=full_slow > /dev/null 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "clock tree case: the check passed a layout without a tree"; exit 1; fi
+	@grep -q "^FAIL full_slow/skew" $(BUILD)/clock_tree_case/full_slow.log \
+	  || { echo "clock tree case: no skew failure in $(BUILD)/clock_tree_case/full_slow.log"; exit 1; }
+	@echo "clock tree case: failed as expected ($$(grep -c ^FAIL $(BUILD)/clock_tree_case/full_slow.log) failures)"
 
 # the check must fail on a bad layout and bad settings, with every expected rule
 check-floorplan-case:

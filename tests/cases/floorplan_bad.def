@@ -12,7 +12,7 @@ ROW ROW_4 asap7sc7p5t 2160 3240 N DO 2621 BY 1 STEP 54 0 ;
 ROW ROW_5 asap7sc7p5t 2160 3510 FS DO 2621 BY 1 STEP 54 0 ;
 ROW ROW_6 asap7sc7p5t 2160 30000 N DO 2621 BY 1 STEP 54 0 ;
 ROW ROW_7 asap7sc7p5t 2160 110970 FS DO 2621 BY 1 STEP 54 0 ;
-COMPONENTS 8 ;
+COMPONENTS 10 ;
     - bank0 fakeregfile_128x64 + FIXED ( 45360 60480 ) FN ;
     - bank1 fakeregfile_128x64 + FIXED ( 63504 60480 ) N ;
     - bank2 fakeregfile_128x64 + FIXED ( 73872 60480 ) FN ;
@@ -21,6 +21,8 @@ COMPONENTS 8 ;
     - bank5 fakeregfile_128x64 + FIXED ( 63504 19440 ) FN ;
     - bank6 fakeregfile_128x64 + FIXED ( 73872 19440 ) FN ;
     - bank7 fakeregfile_128x64 + FIXED ( 92016 19440 ) N ;
+    - fast0 BUFx4_ASAP7_75t_SL + PLACED ( 2160 2160 ) N ;
+    - fast1 BUFx4_ASAP7_75t_SL + PLACED ( 4320 2160 ) N ;
 END COMPONENTS
 PINS 4 ;
     - ingress0_valid + NET ingress0_valid + DIRECTION INPUT + USE SIGNAL
