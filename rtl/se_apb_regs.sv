@@ -202,8 +202,11 @@ module se_apb_regs (
           apb_pready <= 1'b0;
           apb_pslverr <= 1'b0;
         end
+        // with the core in reset nothing is left to drain; the acknowledge
+        // level is not read then, since at power-on it is unknown until
+        // clk_core first runs
         default: begin
-          if (!request && !acknowledge_seen) begin
+          if (!core_running || (!request && !acknowledge_seen)) begin
             apb_state <= APB_IDLE;
           end
         end
