@@ -1,5 +1,5 @@
 export DESIGN_NAME = sheki_se
-export NUM_CORES = 6
+export NUM_CORES = 8
 BUILD = build
 
 include flow/config.mk
@@ -33,8 +33,14 @@ GLOBAL_PLACE_DB = $(GLOBAL_PLACE_DIR)/$(DESIGN_NAME).odb
 PLACE_DB = $(PLACE_DIR)/$(DESIGN_NAME).odb
 CTS_DB = $(CTS_DIR)/$(DESIGN_NAME).odb
 GLOBAL_ROUTE_DB = $(GLOBAL_ROUTE_DIR)/$(DESIGN_NAME).odb
+ROUTE_DIR = $(BUILD)/route
+FINAL_DIR = $(BUILD)/final
+ROUTE_DB = $(ROUTE_DIR)/$(DESIGN_NAME).odb
+FINAL_DB = $(FINAL_DIR)/$(DESIGN_NAME).odb
+FINAL_GDS = $(FINAL_DIR)/$(DESIGN_NAME).gds
 
-.PHONY: all synth floorplan scan pdn global_place place timing picture cts global_route routed_timing ci-place ci-equiv bench clean FORCE
+.PHONY: all synth floorplan scan pdn global_place place timing picture cts global_route routed_timing route final \
+  final_timing gds final_picture handoff ci-place ci-equiv bench clean FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -48,6 +54,8 @@ global_place: $(GLOBAL_PLACE_DB)
 place: $(PLACE_DB) timing picture
 cts: $(CTS_DB)
 global_route: $(GLOBAL_ROUTE_DB) routed_timing
+route: $(ROUTE_DB)
+final: $(FINAL_DB) final_timing gds final_picture
 
 # Each stage has a stamp that holds the hash of its inputs' content and of its
 # settings. The stamp is rewritten only when that hash changes, so a stage runs
@@ -198,6 +206,95 @@ $(GLOBAL_ROUTE_DIR)/timing_%.rpt: $(GLOBAL_ROUTE_DIR)/timing_%.sha
 	  $(call run_layout,flow/routed_timing.tcl,$(GLOBAL_ROUTE_DIR)/timing_$*.log)
 	@echo "routed timing $*: $$(head -4 $@ | tr '\n' ' ')"
 
+# detailed routing on the global route's guides
+$(ROUTE_DIR)/inputs.sha: $(GLOBAL_ROUTE_DB) FORCE
+	$(call stamp,$(GLOBAL_ROUTE_DB) $(SDC_INPUTS) flow/corners.tcl flow/detailed_route.tcl,\
+	  $(call settings,$(CORNER_SETTINGS) SDC_FILE SE_MODE SE_SCAN_ENABLE_FREE))
+
+$(ROUTE_DB): $(ROUTE_DIR)/inputs.sha
+	@echo "detailed route: $(ROUTE_DIR)"
+	@env RESULTS_DIR=$(ROUTE_DIR) INPUT_DB=$(GLOBAL_ROUTE_DB) SDC_FILE=$(SDC_FILE) \
+	  $(call run_layout,flow/detailed_route.tcl,$(ROUTE_DIR)/detailed_route.log)
+	@echo "detailed route: $$(grep -c . $(ROUTE_DIR)/route_drc.rpt 2>/dev/null || echo 0) lines in route_drc.rpt"
+
+# fill, extraction and the final views; each threshold has its own fill, since
+# a gap takes the implant of the cells beside it
+FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
+  DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+export FILL_CELLS
+
+$(FINAL_DIR)/inputs.sha: $(ROUTE_DB) FORCE
+	$(call stamp,$(ROUTE_DB) $(SDC_INPUTS) flow/corners.tcl flow/finish.tcl,\
+	  $(call settings,$(CORNER_SETTINGS) FILL_CELLS SDC_FILE SE_MODE SE_SCAN_ENABLE_FREE))
+
+$(FINAL_DB): $(FINAL_DIR)/inputs.sha
+	@echo "fill and final views: $(FINAL_DIR)"
+	@env RESULTS_DIR=$(FINAL_DIR) INPUT_DB=$(ROUTE_DB) SDC_FILE=$(SDC_FILE) TIMING_CORNER=slow \
+	  $(call run_layout,flow/finish.tcl,$(FINAL_DIR)/finish.log)
+
+# the GDS: the kit's drawn cells merged into the routed DEF; the register file
+# has no drawn view and stays an empty cell
+PYTHON_EXE ?= python3
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY = fakeregfile_*
+
+gds: $(FINAL_GDS)
+
+$(FINAL_DIR)/gds.sha: $(FINAL_DB) FORCE
+	$(call stamp,$(FINAL_DIR)/$(DESIGN_NAME).def flow/gds.py $(GDS_FILES),$(call settings,GDS_ALLOW_EMPTY))
+
+$(FINAL_GDS): $(FINAL_DIR)/gds.sha
+	@env KLAYOUT_TECH=$(KLAYOUT_TECH) GDS_FILES="$(GDS_FILES)" GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" \
+	  GDS_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def GDS_OUT=$@ $(PYTHON_EXE) flow/gds.py > $(FINAL_DIR)/gds.log 2>&1 \
+	  || { cat $(FINAL_DIR)/gds.log; rm -f $@; exit 1; }
+	@grep '^gds:' $(FINAL_DIR)/gds.log
+
+# extracted timing of the final layout, each rate mode and corner in a session of its own
+final_timing: $(foreach run,$(ROUTED_TIMING),$(FINAL_DIR)/timing_$(run).rpt)
+
+$(FINAL_DIR)/timing_%.sha: $(FINAL_DB) FORCE
+	$(call stamp,$(FINAL_DB) $(SDC_INPUTS) flow/corners.tcl flow/routed_timing.tcl,\
+	  $(call settings,$(CORNER_SETTINGS) CLOCK_WIRE_LAYER SE_SCAN_ENABLE_FREE) $*)
+
+$(FINAL_DIR)/timing_%.rpt: $(FINAL_DIR)/timing_%.sha
+	@env INPUT_DB=$(FINAL_DB) SPEF_FILE=$(FINAL_DIR)/$(DESIGN_NAME).spef SDC_FILE=$(SDC_FILE) \
+	  SE_MODE=$(firstword $(subst _, ,$*)) TIMING_CORNER=$(lastword $(subst _, ,$*)) REPORT_FILE=$@ \
+	  $(call run_layout,flow/routed_timing.tcl,$(FINAL_DIR)/timing_$*.log)
+	@echo "final timing $*: $$(head -4 $@ | tr '\n' ' ')"
+
+# picture of the routed layout
+FINAL_PICTURE = $(FINAL_DIR)/$(DESIGN_NAME).png
+
+final_picture: $(FINAL_PICTURE)
+
+$(FINAL_DIR)/picture.sha: $(FINAL_DB) FORCE
+	$(call stamp,$(FINAL_DIR)/$(DESIGN_NAME).def flow/picture.tcl,)
+
+$(FINAL_PICTURE): $(FINAL_DIR)/picture.sha
+	@env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def PICTURE_PNG=$@ \
+	  PICTURE_LAYERS="M2 M3 M4 M5 M6 M7" PICTURE_WIDTH=640 \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
+
+# hand-off views: GDS, LEF, netlist, SPEF, and a Liberty view and SDC of each
+# mode, one mode and corner a session
+HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_VIEWS = full_slow full_fast reduced_slow reduced_fast shift_slow
+
+handoff: $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(view).lib) $(FINAL_GDS)
+	@cp $(FINAL_GDS) $(FINAL_DIR)/$(DESIGN_NAME).v $(FINAL_DIR)/$(DESIGN_NAME).spef $(HANDOFF_DIR)/
+	@cp $(SDC_FILE) $(HANDOFF_DIR)/$(DESIGN_NAME)_constraints.sdc
+	@ls $(HANDOFF_DIR) | grep -v '^view_\|\.log$$\|\.sha$$'
+
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.sha: $(FINAL_DB) FORCE
+	$(call stamp,$(FINAL_DB) $(SDC_INPUTS) flow/corners.tcl flow/handoff.tcl,\
+	  $(call settings,$(CORNER_SETTINGS)) $*)
+
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(HANDOFF_DIR)/$(DESIGN_NAME)_%.sha
+	@env -u SE_SCAN_ENABLE_FREE INPUT_DB=$(FINAL_DB) SPEF_FILE=$(FINAL_DIR)/$(DESIGN_NAME).spef SDC_FILE=$(SDC_FILE) \
+	  SE_MODE=$(firstword $(subst _, ,$*)) TIMING_CORNER=$(lastword $(subst _, ,$*)) VIEW_DIR=$(HANDOFF_DIR) \
+	  $(call run_layout,flow/handoff.tcl,$(HANDOFF_DIR)/$*.log)
+
 # continuous integration: the flow through global placement, which must time
 # every endpoint and match every constraint in each mode as sign-off reads
 # them (scan_enable held), keep the macros legal and connect every supply pin
@@ -244,8 +341,10 @@ bench:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(SCAN_DIR) $(PDN_DIR) $(GLOBAL_PLACE_DIR) $(PLACE_DIR) $(CTS_DIR) \
-	  $(GLOBAL_ROUTE_DIR) $(EQUIV_DIR) \
+	  $(GLOBAL_ROUTE_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(HANDOFF_DIR) $(EQUIV_DIR) \
 	  $(BENCH_DIR)
 
 include protocol/model.mk
 include scripts/checks.mk
+include scripts/netlist_sims.mk
+include scripts/rate_switch.mk

@@ -38,6 +38,21 @@ set core_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
 set array_x [expr {$core_x - $array_width / 2}]
 set array_y [expr {$core_y - $array_height / 2}]
 
+# A bank's pin column on an m5 track jams: every pin then takes its via
+# straight up on that one track. The mirrored banks' column falls between
+# tracks, so the west-facing banks move east by the amount that puts theirs
+# between tracks the same way.
+set tech [[ord::get_db] getTech]
+lassign [[$block findTrackGrid [$tech findLayer M5]] getGridPatternX 0] track_origin track_count track_step
+set track_origin [expr {double($track_origin) / $dbu}]
+set track_step [expr {double($track_step) / $dbu}]
+set pin_box [lindex [[lindex [[lindex [$macro_master getMTerms] 0] getMPins] 0] getGeometry] 0]
+set pin_center [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set mirrored_phase [expr {fmod($macro_width - $pin_center - $track_origin, $track_step)}]
+set facing_west_shift [expr {$track_step - $mirrored_phase - fmod($pin_center - $track_origin, $track_step)}]
+puts [format "macros: pins %.3f um off the m5 tracks in mirrored banks, west-facing banks moved %.3f um" \
+  $mirrored_phase $facing_west_shift]
+
 dict for {index inst} $banks {
   set pair [expr {($index / 2) % 2}]
   set row [expr {$index / 4}]
@@ -46,7 +61,7 @@ dict for {index inst} $banks {
     set x [snap $pair_x $x_grid]
     set orientation MY
   } else {
-    set x [snap [expr {$pair_x + $macro_width + $::env(MACRO_CHANNEL)}] $x_grid]
+    set x [expr {[snap [expr {$pair_x + $macro_width + $::env(MACRO_CHANNEL)}] $x_grid] + $facing_west_shift}]
     set orientation R0
   }
   set y [snap [expr {$array_y + (1 - $row) * ($macro_height + $::env(MACRO_ROW_GAP))}] $y_grid]

@@ -27,10 +27,21 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # banks: their m4 supply bars are crossed by m5 straps that reach the m6 straps
-# of the core grid
+# of the core grid. The pins lie in a column at one long edge, and the read
+# data of the west-facing banks must climb to m6 right there to pass east over
+# the bank, so two strap pairs sit in the middle of the bank, at a pitch that
+# leaves no room for a third, and the core grid keeps its straps out of the
+# halo; the pin columns of both orientations then have the same clear width
+set bank_master [[ord::get_db] findMaster $::env(MACRO_NAME)]
+set bank_width [expr {double([$bank_master getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+set bank_strap_width 0.12
+set bank_strap_spacing 0.6
+set bank_strap_pitch 4.0
+set bank_straps_span [expr {$bank_strap_pitch + 2 * $bank_strap_width + $bank_strap_spacing}]
 define_pdn_grid -name banks -macro -cells $::env(MACRO_NAME) -voltage_domains CORE \
-  -halo [expr {$::env(MACRO_HALO) / 2}]
-add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.6 -pitch 2.7 -offset 0.6
+  -halo $::env(MACRO_HALO)
+add_pdn_stripe -grid banks -layer M5 -width $bank_strap_width -spacing $bank_strap_spacing \
+  -pitch $bank_strap_pitch -offset [expr {($bank_width - $bank_straps_span) / 2}]
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
 

@@ -4,7 +4,13 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
-estimate_parasitics -global_routing
+
+# extracted wires once routed, the global routes' estimate before
+if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
+  read_spef $::env(SPEF_FILE)
+} else {
+  estimate_parasitics -global_routing
+}
 
 set report $::env(REPORT_FILE)
 report_worst_slack -max > $report

@@ -4,7 +4,7 @@ FLOORPLAN_CHECK = openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 FLOORPLAN_CASE = tests/cases/floorplan_bad
 
 .PHONY: ci check-floorplan check-floorplan-detailed check-floorplan-case check-clock-tree check-clock-tree-case \
-  signoff-ci signoff-early
+  signoff-ci signoff-early signoff-run signoff
 
 ci:
 	bash scripts/ci_steps.sh
@@ -15,6 +15,14 @@ SIGNOFF = env -u SE_MODE -u SE_SCAN_ENABLE_FREE signoff
 signoff-ci:
 	$(SIGNOFF) run signoff/sheki_se.toml -j $(CI_JOBS) --only $(CI_CHECKS) --out $(BUILD)/signoff_ci
 
+# the whole sign-off on the final layout; build/signoff/sheki_se holds the report
+signoff-run:
+	$(SIGNOFF) run signoff/sheki_se.toml
+
+# everything from a clean checkout to GDS, then the command and the project's own checks
+signoff:
+	bash scripts/signoff_steps.sh
+
 signoff-early:
 	$(SIGNOFF) run signoff/sheki_se.toml -j $(CI_JOBS) --early $(BUILD)/global_place/$(DESIGN_NAME).def --out $(BUILD)/signoff_early
 
@@ -23,9 +31,11 @@ check-floorplan:
 	env CHECK_DEF=$(BUILD)/floorplan/$(DESIGN_NAME).def CHECK_STAGE=floorplan $(FLOORPLAN_CHECK)
 	env CHECK_DEF=$(BUILD)/global_place/$(DESIGN_NAME).def CHECK_STAGE=global $(FLOORPLAN_CHECK)
 
-# after detailed placement, also no cell within a macro's keep-out
+# after detailed placement, also no cell within a macro's keep-out, and the SLVT share
+CHECK_DETAILED_DEF ?= $(BUILD)/place/$(DESIGN_NAME).def
+
 check-floorplan-detailed:
-	env CHECK_DEF=$(BUILD)/place/$(DESIGN_NAME).def CHECK_STAGE=detailed $(FLOORPLAN_CHECK)
+	env CHECK_DEF=$(CHECK_DETAILED_DEF) CHECK_STAGE=detailed $(FLOORPLAN_CHECK)
 
 # clock tree targets in both rate modes at the slow and the fast corner, over
 # every register and register file clock pin; CLOCK_TREE_SPEF replaces the
