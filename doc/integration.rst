@@ -26,7 +26,8 @@ Power-on
    ``test_mode`` and ``scan_enable`` at 0, ``scan_clk`` low, and clk_fast, clk_slow and apb_clk
    running. Keep the external sources stopped.
 2. Release both resets. The mux enables the fast side through its handshake and clk_core starts at
-   full rate within a few clk_fast cycles.
+   full rate within a few clk_fast cycles. Until then the element's credit and valid outputs are
+   undefined, so every neighbor must still be in reset or ignore them.
 3. Run ``ingress_slot`` once every eight cycles from the release on. Each element starts on the
    first marker and returns 16 credits on each input.
 4. Write ``CONTROL``, every ``CREDIT_LIMIT`` and ``DOWNSTREAM_LIMIT`` in every element.
@@ -151,11 +152,16 @@ Power feed
 ==========
 
 The block's supply pins are the vertical M9 straps, eight of VDD and eight of VSS at a pitch of
-21.6 um. Its static IR drop limit of 2% per rail is its own, computed with an ideal source at the
-middle of each strap, 3 mW in each SRAM and the workload's power in the cells. The chip should join
-every strap, along its length where it can, which only lowers the block's drop. The chip's grid adds
-its own drop between its supplies and these pins, so the chip must budget that drop on top of the
-block's 2%. The block's power and drop at the sign-off workload are in ``runs/``.
+21.6 um, each running the full core height. The chip must join every pin along its whole length,
+with its own M9 straps over the pins or with vias from above at most 5.4 um apart. The block's
+static IR drop limit of 2% per rail is its own, computed with ideal sources at points 5.4 um apart
+along every pin, 3 mW in each SRAM and the sign-off workload's power in the cells. The chip's grid
+adds its own drop between its supplies and these pins, so the chip must budget that drop on top of
+the block's 2%.
+
+A feed at one point in the middle of each pin is not enough. M9 is thin, and with the workload's
+100 mW the pins themselves then drop 11% on VDD and 7% on VSS (``runs/power-grid-feed.rst``). The
+block's power and drop at the sign-off workload are in ``runs/``.
 
 Hand-off
 ========
@@ -167,24 +173,28 @@ Hand-off
    * - View
      - Contents
    * - GDS
-     - The routed block with the SRAM macros merged
+     - The routed block with the kit's drawn cells merged; the register file macros, which have no
+       drawn view, stay empty cells
    * - Netlist
      - The final routed netlist in Verilog, with scan chains
    * - Liberty
-     - A timing model for each functional mode, ``full`` and ``reduced``, at the slow and fast
-       corners
+     - A timing model of each functional mode, ``full`` and ``reduced``, at the slow and fast
+       corners, and of ``shift`` at the slow corner, each written in a session of its own from the
+       mode's constraints without the input drivers, which would otherwise count into every arc
    * - LEF
-     - Outline, signal pins on M4 (west and east) and M5 (north), supply pins on M9, obstructions
+     - Outline, signal pins on M4 (west and east) and M5 (north), supply pins on M9, and each
+       occupied layer blocked over the die
    * - SPEF
-     - Parasitics of the routed block at each corner
+     - Parasitics of the routed block, extracted with the kit's extraction rules
    * - SDC
-     - One constraint file for modes ``full``, ``reduced`` and ``shift``, with the mode chosen
-       by the variable ``SE_MODE``
+     - The constraint file for modes ``full``, ``reduced`` and ``shift``, with the mode chosen by the
+       variable ``SE_MODE``, and the constraints of each mode as the layout tool writes them
    * - Mux constraints
      - The clock mux rules above, with the clock definitions of each mode
    * - Rate-switch results
      - The run of 20 switches under sustained load, with switch time, shortest clk_core phase and
-       error counts
+       error counts (``runs/rate-switch.rst``)
 
-The Makefile builds every view from a clean checkout. The timing, power, IR drop and rate-switch
-figures come from the runs recorded in ``runs/``, and the README gives the targets against them.
+``make handoff`` writes every view into ``build/handoff`` from a clean checkout. The timing, power,
+IR drop and rate-switch figures come from the runs recorded in ``runs/``, and the README gives the
+targets against them.

@@ -580,7 +580,7 @@ Scan and clock gating
 =====================
 
 All flops are scanned in 16 chains, with ``scan_clk`` reaching clk_core through the mux test input
-in mode ``shift``. Chains 0 to 14 hold the clk_core flops, about 870 each, cut into 15 strips from
+in mode ``shift``. Chains 0 to 14 hold the clk_core flops, about 980 each, cut into 15 strips from
 west to east. Each chain runs south in the west half of its strip and back north in the east half,
 so both of its ends are near its pins on the north edge. Chain 15 holds the 62 APB-domain flops and
 shifts on ``apb_clk``. The mux control flops and the reset synchronizer flops are left
@@ -625,9 +625,21 @@ The macros have their pins on one long edge, on M4, and obstruct M1 to M4. They 
 of the core in two rows of two pairs. In each pair the left macro is flipped (MY) and the right one
 unflipped (R0), so both face a shared pin channel of 10 um between them, which holds the read
 address muxes and the hold buffers. The pairs are 1.7 um apart, back to back with no rows between
-them, and the rows 6.5 um, before the macros are snapped to the site and track grids. Every macro
-has a halo of 1.08 um. The array is 2 x 26.7 + 1.7 = 55.2 um wide and 2 x 33.6 + 6.5 = 73.7 um tall.
-Centred, it leaves west and east bands 58.4 um wide and north and south bands 29.3 um tall.
+them, and the rows 10.8 um, before the macros are snapped to the site and track grids (11.8 um
+after). Every macro has a halo of 1.08 um. The array is 2 x 26.7 + 1.7 = 55.2 um wide and
+2 x 33.6 + 10.8 = 78.0 um tall. Centred, it leaves west and east bands 58.4 um wide and north and
+south bands about 28 um tall.
+
+The gap between the rows is the only M2 and M4 lane from the west band into the pin channels, so a
+soft placement blockage keeps the global placer out of it and leaves its tracks to the crossbar
+wires. With a gap of 6.5 um and no blockage, six gcell edges at its west mouth overflowed by one
+track each at global route.
+
+A macro pin is 24 nm square, and the pins stand 144 nm apart in one column. Where that column lies
+on an M5 track, every pin takes its via straight up onto the same track, and the column cannot be
+routed. With the macros on the 0.432 um site and M5 grid, the flipped macros' pins fall 32 nm past
+a track and route clean. The unflipped macros are moved 16 nm east of the grid, so that their pins
+fall 16 nm before a track, the mirror image.
 
 ::
 
@@ -734,31 +746,35 @@ Power grid
      - 0.27 um
      - Rails along the standard-cell rows
    * - M5
-     - 5.4 um
-     - Vertical straps, at 2.7 um over the macros, where they also join the macros' M4 supply bars
+     - 2.7 um
+     - Vertical straps; over each macro three pairs 2.4 um apart with the middle pair at its centre,
+       which also join its M4 supply bars
    * - M6
      - 5.4 um
      - Horizontal straps
    * - M7
-     - 10.8 um
-     - Coarse vertical straps that join M6 to M8, since M6 and M8 are both horizontal
+     - 5.4 um
+     - Vertical straps that join M6 to M8, since M6 and M8 are both horizontal
    * - M8
-     - 16.2 um
-     - Horizontal straps
+     - 5.4 um
+     - Horizontal straps 1.6 um wide; M8 carries no signals
    * - M9
      - 21.6 um
      - Vertical straps, which are the block's supply pins
 
-Signals stay on M2 to M7. The M5 pitch over the macros gives each 8.36 um wide macro three straps
-of each net. The M7 and M8 pitches were first 21.6 um. A static drop estimate on the placed design
-then found the top row of cells and the pin channels above 2%, and halving the M7 pitch and
-narrowing the M8 pitch to 16.2 um brought the average drop from 5.3 to 2.3 mV.
+Signals stay on M2 to M7. The macros' own M5 straps stand 1.36 um clear of both long edges, and
+the core straps keep out of the macro halo, so that both pin columns have the same room for their
+vias. A macro's 3 mW is drawn at its centre, through M4 supply bars 96 nm wide, so the middle pair
+of straps stands there. The M7 and M8 pitches were first 21.6 um. A static drop estimate on the
+placed design then found the top row of cells and the pin channels above 2%, and the pitches went to
+10.8 and 16.2 um. With the sign-off workload (100 mW, a quarter of it in the banks) the drop was
+still 2.3% at the bank centres, because a 0.544 um M7 strap carried each bank's current up to 8 um
+to the nearest M8 strap, and both pitches went to 5.4 um (``runs/power-grid-feed.rst``).
 
-The static IR drop limit of 2% per rail (12.6 mV at 0.63 V) is the block's own, measured from its
-M9 supply pins with 3 mW in each SRAM and the workload's power in the cells. The chip's grid adds
-its own drop to the block's pins, and ``doc/integration.rst`` states the feed that the block
-assumes. The drop is shared about evenly between the stack from M9 down to M5 and the rails with
-their straps.
+The static IR drop limit of 2% per rail is the block's own, measured from its M9 supply pins, fed
+along their whole length, with 3 mW in each SRAM and the workload's power in the cells; sign-off
+takes it against the typical supply of 0.7 V. The chip's grid adds its own drop to the block's pins,
+and ``doc/integration.rst`` states the feed that the block assumes.
 
 Timing budgets at SS
 ====================
@@ -857,6 +873,14 @@ Each entry costs about 114 flops (16 queues of a 7-bit slot pointer) and 510 cel
 allowed range comes near the planned 50,000 placed instances, and 16 comes nearest.
 
 **Chosen value:** ``QUEUE_DEPTH`` = 16, the default of the RTL, chosen after trial synthesis.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit a6edc74, whose change to the APB drain state answered the four-state
+simulation of the first routed netlist. The first whole sign-off run and the project's own checks
+ran on that RTL. Any later change to ``rtl/`` needs a reason from a report, a review or a failing
+test, and is made as an ECO on the routed database, with the RTL change as a patch in ``eco/``.
 
 Protocol models
 ===============

@@ -25,10 +25,30 @@ name = "shift"
 sdc = ["constraints/sheki_se.sdc"]
 vars = { SE_MODE = "shift" }
 
-# the chip feeds the block at the middle of each of its M9 supply pins, which run the full core height
+# the chip joins each of the block's M9 supply pins along its whole length, so
+# every pin is fed at points 5.4 um apart from end to end; the integration
+# notes ask for that
 [power]
-sources.VDD = [["M9", 13.76, 68.3], ["M9", 35.36, 68.3], ["M9", 56.96, 68.3], ["M9", 78.56, 68.3], ["M9", 100.16, 68.3], ["M9", 121.76, 68.3], ["M9", 143.36, 68.3], ["M9", 164.96, 68.3]]
-sources.VSS = [["M9", 8.16, 68.3], ["M9", 29.76, 68.3], ["M9", 51.36, 68.3], ["M9", 72.96, 68.3], ["M9", 94.56, 68.3], ["M9", 116.16, 68.3], ["M9", 137.76, 68.3], ["M9", 159.36, 68.3]]
+sources.VDD = [
+  ["M9", 13.76, 4.32], ["M9", 13.76, 9.72], ["M9", 13.76, 15.12], ["M9", 13.76, 20.52], ["M9", 13.76, 25.92], ["M9", 13.76, 31.32], ["M9", 13.76, 36.72], ["M9", 13.76, 42.12], ["M9", 13.76, 47.52], ["M9", 13.76, 52.92], ["M9", 13.76, 58.32], ["M9", 13.76, 63.72], ["M9", 13.76, 69.12], ["M9", 13.76, 74.52], ["M9", 13.76, 79.92], ["M9", 13.76, 85.32], ["M9", 13.76, 90.72], ["M9", 13.76, 96.12], ["M9", 13.76, 101.52], ["M9", 13.76, 106.92], ["M9", 13.76, 112.32], ["M9", 13.76, 117.72], ["M9", 13.76, 123.12], ["M9", 13.76, 128.52], ["M9", 13.76, 133.92],
+  ["M9", 35.36, 4.32], ["M9", 35.36, 9.72], ["M9", 35.36, 15.12], ["M9", 35.36, 20.52], ["M9", 35.36, 25.92], ["M9", 35.36, 31.32], ["M9", 35.36, 36.72], ["M9", 35.36, 42.12], ["M9", 35.36, 47.52], ["M9", 35.36, 52.92], ["M9", 35.36, 58.32], ["M9", 35.36, 63.72], ["M9", 35.36, 69.12], ["M9", 35.36, 74.52], ["M9", 35.36, 79.92], ["M9", 35.36, 85.32], ["M9", 35.36, 90.72], ["M9", 35.36, 96.12], ["M9", 35.36, 101.52], ["M9", 35.36, 106.92], ["M9", 35.36, 112.32], ["M9", 35.36, 117.72], ["M9", 35.36, 123.12], ["M9", 35.36, 128.52], ["M9", 35.36, 133.92],
+  ["M9", 56.96, 4.32], ["M9", 56.96, 9.72], ["M9", 56.96, 15.12], ["M9", 56.96, 20.52], ["M9", 56.96, 25.92], ["M9", 56.96, 31.32], ["M9", 56.96, 36.72], ["M9", 56.96, 42.12], ["M9", 56.96, 47.52], ["M9", 56.96, 52.92], ["M9", 56.96, 58.32], ["M9", 56.96, 63.72], ["M9", 56.96, 69.12], ["M9", 56.96, 74.52], ["M9", 56.96, 79.92], ["M9", 56.96, 85.32], ["M9", 56.96, 90.72], ["M9", 56.96, 96.12], ["M9", 56.96, 101.52], ["M9", 56.96, 106.92], ["M9", 56.96, 112.32], ["M9", 56.96, 117.72], ["M9", 56.96, 123.12], ["M9", 56.96, 128.52], ["M9", 56.96, 133.92],
+  ["M9", 78.56, 4.32], ["M9", 78.56, 9.72], ["M9", 78.56, 15.12], ["M9", 78.56, 20.52], ["M9", 78.56, 25.92], ["M9", 78.56, 31.32], ["M9", 78.56, 36.72], ["M9", 78.56, 42.12], ["M9", 78.56, 47.52], ["M9", 78.56, 52.92], ["M9", 78.56, 58.32], ["M9", 78.56, 63.72], ["M9", 78.56, 69.12], ["M9", 78.56, 74.52], ["M9", 78.56, 79.92], ["M9", 78.56, 85.32], ["M9", 78.56, 90.72], ["M9", 78.56, 96.12], ["M9", 78.56, 101.52], ["M9", 78.56, 106.92], ["M9", 78.56, 112.32], ["M9", 78.56, 117.72], ["M9", 78.56, 123.12], ["M9", 78.56, 128.52], ["M9", 78.56, 133.92],
+  ["M9", 100.16, 4.32], ["M9", 100.16, 9.72], ["M9", 100.16, 15.12], ["M9", 100.16, 20.52], ["M9", 100.16, 25.92], ["M9", 100.16, 31.32], ["M9", 100.16, 36.72], ["M9", 100.16, 42.12], ["M9", 100.16, 47.52], ["M9", 100.16, 52.92], ["M9", 100.16, 58.32], ["M9", 100.16, 63.72], ["M9", 100.16, 69.12], ["M9", 100.16, 74.52], ["M9", 100.16, 79.92], ["M9", 100.16, 85.32], ["M9", 100.16, 90.72], ["M9", 100.16, 96.12], ["M9", 100.16, 101.52], ["M9", 100.16, 106.92], ["M9", 100.16, 112.32], ["M9", 100.16, 117.72], ["M9", 100.16, 123.12], ["M9", 100.16, 128.52], ["M9", 100.16, 133.92],
+  ["M9", 121.76, 4.32], ["M9", 121.76, 9.72], ["M9", 121.76, 15.12], ["M9", 121.76, 20.52], ["M9", 121.76, 25.92], ["M9", 121.76, 31.32], ["M9", 121.76, 36.72], ["M9", 121.76, 42.12], ["M9", 121.76, 47.52], ["M9", 121.76, 52.92], ["M9", 121.76, 58.32], ["M9", 121.76, 63.72], ["M9", 121.76, 69.12], ["M9", 121.76, 74.52], ["M9", 121.76, 79.92], ["M9", 121.76, 85.32], ["M9", 121.76, 90.72], ["M9", 121.76, 96.12], ["M9", 121.76, 101.52], ["M9", 121.76, 106.92], ["M9", 121.76, 112.32], ["M9", 121.76, 117.72], ["M9", 121.76, 123.12], ["M9", 121.76, 128.52], ["M9", 121.76, 133.92],
+  ["M9", 143.36, 4.32], ["M9", 143.36, 9.72], ["M9", 143.36, 15.12], ["M9", 143.36, 20.52], ["M9", 143.36, 25.92], ["M9", 143.36, 31.32], ["M9", 143.36, 36.72], ["M9", 143.36, 42.12], ["M9", 143.36, 47.52], ["M9", 143.36, 52.92], ["M9", 143.36, 58.32], ["M9", 143.36, 63.72], ["M9", 143.36, 69.12], ["M9", 143.36, 74.52], ["M9", 143.36, 79.92], ["M9", 143.36, 85.32], ["M9", 143.36, 90.72], ["M9", 143.36, 96.12], ["M9", 143.36, 101.52], ["M9", 143.36, 106.92], ["M9", 143.36, 112.32], ["M9", 143.36, 117.72], ["M9", 143.36, 123.12], ["M9", 143.36, 128.52], ["M9", 143.36, 133.92],
+  ["M9", 164.96, 4.32], ["M9", 164.96, 9.72], ["M9", 164.96, 15.12], ["M9", 164.96, 20.52], ["M9", 164.96, 25.92], ["M9", 164.96, 31.32], ["M9", 164.96, 36.72], ["M9", 164.96, 42.12], ["M9", 164.96, 47.52], ["M9", 164.96, 52.92], ["M9", 164.96, 58.32], ["M9", 164.96, 63.72], ["M9", 164.96, 69.12], ["M9", 164.96, 74.52], ["M9", 164.96, 79.92], ["M9", 164.96, 85.32], ["M9", 164.96, 90.72], ["M9", 164.96, 96.12], ["M9", 164.96, 101.52], ["M9", 164.96, 106.92], ["M9", 164.96, 112.32], ["M9", 164.96, 117.72], ["M9", 164.96, 123.12], ["M9", 164.96, 128.52], ["M9", 164.96, 133.92],
+]
+sources.VSS = [
+  ["M9", 8.16, 4.32], ["M9", 8.16, 9.72], ["M9", 8.16, 15.12], ["M9", 8.16, 20.52], ["M9", 8.16, 25.92], ["M9", 8.16, 31.32], ["M9", 8.16, 36.72], ["M9", 8.16, 42.12], ["M9", 8.16, 47.52], ["M9", 8.16, 52.92], ["M9", 8.16, 58.32], ["M9", 8.16, 63.72], ["M9", 8.16, 69.12], ["M9", 8.16, 74.52], ["M9", 8.16, 79.92], ["M9", 8.16, 85.32], ["M9", 8.16, 90.72], ["M9", 8.16, 96.12], ["M9", 8.16, 101.52], ["M9", 8.16, 106.92], ["M9", 8.16, 112.32], ["M9", 8.16, 117.72], ["M9", 8.16, 123.12], ["M9", 8.16, 128.52], ["M9", 8.16, 133.92],
+  ["M9", 29.76, 4.32], ["M9", 29.76, 9.72], ["M9", 29.76, 15.12], ["M9", 29.76, 20.52], ["M9", 29.76, 25.92], ["M9", 29.76, 31.32], ["M9", 29.76, 36.72], ["M9", 29.76, 42.12], ["M9", 29.76, 47.52], ["M9", 29.76, 52.92], ["M9", 29.76, 58.32], ["M9", 29.76, 63.72], ["M9", 29.76, 69.12], ["M9", 29.76, 74.52], ["M9", 29.76, 79.92], ["M9", 29.76, 85.32], ["M9", 29.76, 90.72], ["M9", 29.76, 96.12], ["M9", 29.76, 101.52], ["M9", 29.76, 106.92], ["M9", 29.76, 112.32], ["M9", 29.76, 117.72], ["M9", 29.76, 123.12], ["M9", 29.76, 128.52], ["M9", 29.76, 133.92],
+  ["M9", 51.36, 4.32], ["M9", 51.36, 9.72], ["M9", 51.36, 15.12], ["M9", 51.36, 20.52], ["M9", 51.36, 25.92], ["M9", 51.36, 31.32], ["M9", 51.36, 36.72], ["M9", 51.36, 42.12], ["M9", 51.36, 47.52], ["M9", 51.36, 52.92], ["M9", 51.36, 58.32], ["M9", 51.36, 63.72], ["M9", 51.36, 69.12], ["M9", 51.36, 74.52], ["M9", 51.36, 79.92], ["M9", 51.36, 85.32], ["M9", 51.36, 90.72], ["M9", 51.36, 96.12], ["M9", 51.36, 101.52], ["M9", 51.36, 106.92], ["M9", 51.36, 112.32], ["M9", 51.36, 117.72], ["M9", 51.36, 123.12], ["M9", 51.36, 128.52], ["M9", 51.36, 133.92],
+  ["M9", 72.96, 4.32], ["M9", 72.96, 9.72], ["M9", 72.96, 15.12], ["M9", 72.96, 20.52], ["M9", 72.96, 25.92], ["M9", 72.96, 31.32], ["M9", 72.96, 36.72], ["M9", 72.96, 42.12], ["M9", 72.96, 47.52], ["M9", 72.96, 52.92], ["M9", 72.96, 58.32], ["M9", 72.96, 63.72], ["M9", 72.96, 69.12], ["M9", 72.96, 74.52], ["M9", 72.96, 79.92], ["M9", 72.96, 85.32], ["M9", 72.96, 90.72], ["M9", 72.96, 96.12], ["M9", 72.96, 101.52], ["M9", 72.96, 106.92], ["M9", 72.96, 112.32], ["M9", 72.96, 117.72], ["M9", 72.96, 123.12], ["M9", 72.96, 128.52], ["M9", 72.96, 133.92],
+  ["M9", 94.56, 4.32], ["M9", 94.56, 9.72], ["M9", 94.56, 15.12], ["M9", 94.56, 20.52], ["M9", 94.56, 25.92], ["M9", 94.56, 31.32], ["M9", 94.56, 36.72], ["M9", 94.56, 42.12], ["M9", 94.56, 47.52], ["M9", 94.56, 52.92], ["M9", 94.56, 58.32], ["M9", 94.56, 63.72], ["M9", 94.56, 69.12], ["M9", 94.56, 74.52], ["M9", 94.56, 79.92], ["M9", 94.56, 85.32], ["M9", 94.56, 90.72], ["M9", 94.56, 96.12], ["M9", 94.56, 101.52], ["M9", 94.56, 106.92], ["M9", 94.56, 112.32], ["M9", 94.56, 117.72], ["M9", 94.56, 123.12], ["M9", 94.56, 128.52], ["M9", 94.56, 133.92],
+  ["M9", 116.16, 4.32], ["M9", 116.16, 9.72], ["M9", 116.16, 15.12], ["M9", 116.16, 20.52], ["M9", 116.16, 25.92], ["M9", 116.16, 31.32], ["M9", 116.16, 36.72], ["M9", 116.16, 42.12], ["M9", 116.16, 47.52], ["M9", 116.16, 52.92], ["M9", 116.16, 58.32], ["M9", 116.16, 63.72], ["M9", 116.16, 69.12], ["M9", 116.16, 74.52], ["M9", 116.16, 79.92], ["M9", 116.16, 85.32], ["M9", 116.16, 90.72], ["M9", 116.16, 96.12], ["M9", 116.16, 101.52], ["M9", 116.16, 106.92], ["M9", 116.16, 112.32], ["M9", 116.16, 117.72], ["M9", 116.16, 123.12], ["M9", 116.16, 128.52], ["M9", 116.16, 133.92],
+  ["M9", 137.76, 4.32], ["M9", 137.76, 9.72], ["M9", 137.76, 15.12], ["M9", 137.76, 20.52], ["M9", 137.76, 25.92], ["M9", 137.76, 31.32], ["M9", 137.76, 36.72], ["M9", 137.76, 42.12], ["M9", 137.76, 47.52], ["M9", 137.76, 52.92], ["M9", 137.76, 58.32], ["M9", 137.76, 63.72], ["M9", 137.76, 69.12], ["M9", 137.76, 74.52], ["M9", 137.76, 79.92], ["M9", 137.76, 85.32], ["M9", 137.76, 90.72], ["M9", 137.76, 96.12], ["M9", 137.76, 101.52], ["M9", 137.76, 106.92], ["M9", 137.76, 112.32], ["M9", 137.76, 117.72], ["M9", 137.76, 123.12], ["M9", 137.76, 128.52], ["M9", 137.76, 133.92],
+  ["M9", 159.36, 4.32], ["M9", 159.36, 9.72], ["M9", 159.36, 15.12], ["M9", 159.36, 20.52], ["M9", 159.36, 25.92], ["M9", 159.36, 31.32], ["M9", 159.36, 36.72], ["M9", 159.36, 42.12], ["M9", 159.36, 47.52], ["M9", 159.36, 52.92], ["M9", 159.36, 58.32], ["M9", 159.36, 63.72], ["M9", 159.36, 69.12], ["M9", 159.36, 74.52], ["M9", 159.36, 79.92], ["M9", 159.36, 85.32], ["M9", 159.36, 90.72], ["M9", 159.36, 96.12], ["M9", 159.36, 101.52], ["M9", 159.36, 106.92], ["M9", 159.36, 112.32], ["M9", 159.36, 117.72], ["M9", 159.36, 123.12], ["M9", 159.36, 128.52], ["M9", 159.36, 133.92],
+]
 
 [[macro]]
 name = "fakeregfile_128x64"
