@@ -59,11 +59,13 @@ final: $(FINAL_DB) final_timing gds final_picture
 
 # Each stage has a stamp that holds the hash of its inputs' content and of its
 # settings. The stamp is rewritten only when that hash changes, so a stage runs
-# again only when what it reads has changed, whatever the file dates say.
+# again only when what it reads has changed, whatever the file dates say. The
+# hashes go without the file names, so that a build folder given by another
+# path reads the same.
 # $(1): input files, $(2): settings
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@{ sha256sum $(1) | cut -d ' ' -f 1; echo '$(2)'; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 settings = $(foreach name,$(1),$(name)=$($(name)))
@@ -215,7 +217,7 @@ $(ROUTE_DB): $(ROUTE_DIR)/inputs.sha
 	@echo "detailed route: $(ROUTE_DIR)"
 	@env RESULTS_DIR=$(ROUTE_DIR) INPUT_DB=$(GLOBAL_ROUTE_DB) SDC_FILE=$(SDC_FILE) \
 	  $(call run_layout,flow/detailed_route.tcl,$(ROUTE_DIR)/detailed_route.log)
-	@echo "detailed route: $$(grep -c . $(ROUTE_DIR)/route_drc.rpt 2>/dev/null || echo 0) lines in route_drc.rpt"
+	@echo "detailed route: $$(cat $(ROUTE_DIR)/route_drc.rpt 2>/dev/null | grep -c 'violation type') violations left"
 
 # fill, extraction and the final views; each threshold has its own fill, since
 # a gap takes the implant of the cells beside it
@@ -263,17 +265,19 @@ $(FINAL_DIR)/timing_%.rpt: $(FINAL_DIR)/timing_%.sha
 	  $(call run_layout,flow/routed_timing.tcl,$(FINAL_DIR)/timing_$*.log)
 	@echo "final timing $*: $$(head -4 $@ | tr '\n' ' ')"
 
-# picture of the routed layout
+# picture of the routed layout: m6, the only horizontal layer over the banks,
+# where the crossbar wires cross the array, and m7 above it
 FINAL_PICTURE = $(FINAL_DIR)/$(DESIGN_NAME).png
+FINAL_PICTURE_LAYERS = M6 M7
 
 final_picture: $(FINAL_PICTURE)
 
 $(FINAL_DIR)/picture.sha: $(FINAL_DB) FORCE
-	$(call stamp,$(FINAL_DIR)/$(DESIGN_NAME).def flow/picture.tcl,)
+	$(call stamp,$(FINAL_DIR)/$(DESIGN_NAME).def flow/picture.tcl,$(call settings,FINAL_PICTURE_LAYERS))
 
 $(FINAL_PICTURE): $(FINAL_DIR)/picture.sha
 	@env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def PICTURE_PNG=$@ \
-	  PICTURE_LAYERS="M2 M3 M4 M5 M6 M7" PICTURE_WIDTH=640 \
+	  PICTURE_LAYERS="$(FINAL_PICTURE_LAYERS)" PICTURE_WIDTH=640 \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
 
 # hand-off views: GDS, LEF, netlist, SPEF, and a Liberty view and SDC of each

@@ -1,5 +1,5 @@
 CI_JOBS ?= 3
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 FLOORPLAN_CHECK = openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 FLOORPLAN_CASE = tests/cases/floorplan_bad
 
@@ -15,9 +15,13 @@ SIGNOFF = env -u SE_MODE -u SE_SCAN_ENABLE_FREE signoff
 signoff-ci:
 	$(SIGNOFF) run signoff/sheki_se.toml -j $(CI_JOBS) --only $(CI_CHECKS) --out $(BUILD)/signoff_ci
 
-# the whole sign-off on the final layout; build/signoff/sheki_se holds the report
+# the whole sign-off on the final layout; build/signoff/sheki_se holds the report.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, to be committed after a change
+# that moves the figures
+SIGNOFF_FLAGS ?=
+
 signoff-run:
-	$(SIGNOFF) run signoff/sheki_se.toml
+	$(SIGNOFF) run signoff/sheki_se.toml $(SIGNOFF_FLAGS)
 
 # everything from a clean checkout to GDS, then the command and the project's own checks
 signoff:
