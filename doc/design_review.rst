@@ -71,7 +71,7 @@ full pass of the flow.
      - high
      - A separate switch command accepted only while held and drained, hold cleared only after every
        element reports the new rate, switch errors counted.
-     - ``+test=rateswitch``
+     - ``+test=rateswitch``, ``make rate-switch`` and ``make rate-switch-netlist``
    * - R9
      - A core reset at reduced rate set the fast enable at once and gave a 33 ps clock pulse, then
        ran at 1 GHz beside 750 MHz neighbors.
@@ -96,24 +96,27 @@ full pass of the flow.
        the pins.
      - high
      - SLVT cells in the mux path, tree built for 325 ps, port clock gates at the first branch.
-     - Insertion and skew from both points after clock tree synthesis, first full pass
+     - ``make check-clock-tree`` on the final layout in both rate modes at SS and FF; the port
+       clock gates are still four and five buffers below the mux output, which is open
    * - R13
      - Egress budget taken against an ideal clock left 29 ps.
      - none
      - Not a fault. Budgets count from the mean clock arrival, and port registers stand within
        30 ps of it.
-     - Sign-off port budgets and skew in both rate modes, first full pass
+     - Sign-off port budgets and port register skew in every mode
+       (``runs/signoff-first-full-pass.rst``)
    * - R14
      - M6 and M8 are both horizontal, so the M9 supply pins had no path down to the M6 straps.
      - medium
      - Coarse vertical M7 straps join M6 to M8.
-     - Grid check and static IR drop, first full pass
+     - Sign-off grid check and static IR drop (``runs/power-grid-feed.rst``)
    * - R15
      - The block's drop and the chip grid's drop add.
      - low
      - No change to the limit. The 2% is the block's own at its M9 pins, and the integration notes
        state the feed.
-     - Static IR drop, first full pass
+     - Sign-off static IR drop with the sources written in the configuration
+       (``runs/power-grid-feed.rst``)
    * - S1
      - After a reset, a port could lock onto the middle of a cell still arriving, and a cell cut
        short shifted every later cell.

@@ -465,7 +465,12 @@ These are the outcomes wherever two requests meet on one address or resource.
 Resets at the ports
 ===================
 
-While ``core_reset_n`` is low every ``ingressN_credit`` and ``egressN_valid`` is 0, and the element
-ignores ingress beats, egress credits and the slot marker. After the reset, ingress ports arm and
+While ``core_reset_n`` is low and clk_core runs, every ``ingressN_credit`` and ``egressN_valid`` is
+0 from the first clk_core edge, and the element ignores ingress beats, egress credits and the slot
+marker. At power-on, with both resets low, clk_core is stopped until the resets are released, so
+these outputs and ``apb_pready`` and ``apb_pslverr`` are undefined until the first clk_core and
+apb_clk edges after the release; every neighbor is in reset then too. They are defined from the
+first clk_core edge after the release (``apb_pready`` and ``apb_pslverr`` from the second apb_clk
+edge). After the reset, ingress ports arm and
 credits are returned only once the element has started. While ``apb_reset_n`` is low the APB port
 answers nothing. Neither reset alone changes the active rate.
