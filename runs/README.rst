@@ -118,8 +118,45 @@ there is no overflow or DRC figure yet. Area is the standard-cell area after the
      - +17.2 ps at FF
      - 6 edges
      - not recorded
+   * - 11:22
+     - commit 7cb8178, row gap 10.8 um
+     - global route
+     - +43.0
+     - 0
+     - +310.2
+     - +19.9 ps at FF
+     - 1 edge
+     - not recorded
+   * - 11:27
+     - same, pins on M5 tracks
+     - detailed route
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - 1,426 DRC
+     - not recorded
+   * - 11:36
+     - same, bank straps centred
+     - detailed route
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     - 1,478 DRC
+     - not recorded
+   * - 11:44
+     - commit a6edc74 RTL, unflipped banks 16 nm east
+     - final (extracted)
+     - +40.1
+     - 0
+     - +286.8
+     - +17.1 ps at FF
+     - 1 edge, 0 DRC
+     - 14,412
 
-DRC counts start with the first routed layout. Records of the runs that decided something:
+From detailed routing on, the overflow column also gives the router's violation count. Records of the
+runs that decided something:
 
 - ``synthesis-queue-depth.rst``: the size at queue depths 32 and 16, and the choice of 16
 - ``placement-staging-loop.rst``: the first placements and the staging loop
@@ -128,3 +165,6 @@ DRC counts start with the first routed layout. Records of the runs that decided 
 - ``mutants-first-draw.rst``: the first mutant draw and the checks that answered it
 - ``trial-placement.rst``: the placement and sign-off runs at the end of the trial netlist
 - ``clock-tree-global-route.rst``: the clock tree and global route stages
+- ``detailed-route-pin-columns.rst``: the row gap and the bank pin columns, up to the first clean route
+- ``rate-switch.rst``: the rate-switch test at the clock mux output on the RTL and on netlists
+- ``netlist-simulations.rst``: the scan shift and four-state simulations, and the unknown APB state after power-on
