@@ -4,7 +4,9 @@ Runs
 Each row is one run of the flow or of the sign-off command on the design named by its RTL state (the time of
 the working tree it read) or its commit. Slack is at the slow corner with 5% derates and the specification's
 uncertainty. Before the clock tree the clocks are ideal and wires are estimated, so hold is not judged and
-there is no overflow or DRC figure yet. Area is the standard-cell area after the stage, macros excluded.
+there is no overflow or DRC figure yet. Area is the standard-cell area after the stage, macros excluded, except in the last two rows, which
+give sign-off's ``cell_area_um2`` figure of that layout. The last row's slack is sign-off's, over every mode and corner;
+the rows before it give the flow's own extracted reports.
 
 .. list-table::
    :header-rows: 1
@@ -154,6 +156,33 @@ there is no overflow or DRC figure yet. Area is the standard-cell area after the
      - +17.1 ps at FF
      - 1 edge, 0 DRC
      - 14,412
+   * - 12:44
+     - commit 432efc2, bank straps centred, M5 at 2.7 um
+     - final (extracted)
+     - +50.3
+     - 0
+     - +285.7
+     - +17.7 ps at FF
+     - 0 DRC
+     - not recorded
+   * - 13:11
+     - M7 and M8 at 5.4 um
+     - final (extracted)
+     - +30.2
+     - 0
+     - +292.7
+     - +16.1 ps at FF
+     - 0 DRC
+     - 12,052
+   * - make signoff
+     - commit 6b0a31c, clean clone
+     - whole sign-off, SIGNOFF PASS
+     - +40.9
+     - 0
+     - +364.3
+     - +15.9 ps at FF
+     - 0 DRC
+     - 12,052
 
 From detailed routing on, the overflow column also gives the router's violation count. Records of the
 runs that decided something:
@@ -168,3 +197,9 @@ runs that decided something:
 - ``detailed-route-pin-columns.rst``: the row gap and the bank pin columns, up to the first clean route
 - ``rate-switch.rst``: the rate-switch test at the clock mux output on the RTL and on netlists
 - ``netlist-simulations.rst``: the scan shift and four-state simulations, and the unknown APB state after power-on
+- ``power-grid-feed.rst``: the supply feed and the grid above the banks, from 11% of IR drop to 1%
+- ``signoff-first-full-pass.rst``: the first whole sign-off run and its IR failure
+- ``signoff-clean-clone.rst``: ``make signoff`` on a clean clone, SIGNOFF PASS
+
+``signoff.csv`` holds the main figures of the last whole run, written by the sign-off command itself
+(``make signoff SIGNOFF_FLAGS=--record``); its record check compares later runs with it.

@@ -112,8 +112,8 @@ without traffic.
 
 While both resets are low, 16 of the 18 control outputs are unknown, because ``clk_core`` does not run and the
 synchronous resets act only at its first edges after the release. The interface description (section Resets at
-the ports) says that every ingress credit and egress valid is 0 while ``core_reset_n`` is low, which does not
-hold at power-on.
+the ports) said that every ingress credit and egress valid is 0 while ``core_reset_n`` is low, which does not
+hold at power-on; it now says that these outputs are defined from the first edges after the release.
 
 Bad inputs
 ----------
@@ -143,4 +143,24 @@ Not checked
 - Scan capture and the unload of captured values, and the 19 flops left off the chains (clock mux control and
   reset synchronizers).
 - The reduced rate, a lone reset of either domain, APB transfers and traffic in the four-state run.
-- The final netlist, which does not exist yet.
+
+Final netlist
+-------------
+
+The APB drain state was changed so that it leaves at once while the core is in reset, without reading the
+acknowledge synchronizer (commit a6edc74). ``make signoff`` on a clean clone of commit 6b0a31c then ran both
+checks and both bad cases on the final routed netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``scan-shift``
+     - pass: 16 chains (15 of 981 or 982 flops on scan_clk, one of 62 on apb_clk), 0 mismatches, 1,964 cycles
+   * - ``scan-shift-case``
+     - failed as expected, on chain 3 alone
+   * - ``four-state``
+     - pass: 18 control outputs known for 386 cycles from the 14th cycle after release
+   * - ``four-state-case``
+     - failed as expected

@@ -135,9 +135,9 @@ The unknown starts in the APB bridge, as the netlist simulation record (section 
 acknowledge synchronizer has no reset, so the drain state reads it unknown at 41.7 ns, and ``apb_state``,
 ``request`` (51.7 ns) and the core's command strobe ``cmd_switch`` (56.5 ns) follow. The strobe feeds the rate
 select flop of the clock mux (57.5 ns) and from there the fast request synchronizer (59.5 ns), the fast gate and
-clk_core. The RTL hides this, because its if statement takes an unknown condition as false. The working tree's
-RTL no longer reads the synchronizer in the drain state while the core is in reset, which should remove the
-unknown, but no netlist of that RTL has been simulated. The random start sets every kit flop and latch to a
+clk_core. The RTL hides this, because its if statement takes an unknown condition as false. The RTL of commit
+a6edc74 no longer reads the synchronizer in the drain state while the core is in reset; section Final netlist
+below gives the run on that RTL. The random start sets every kit flop and latch to a
 seeded value (seed 1), as silicon would, and passes. Seeds 2 and 3 gave the same edge log and figures.
 
 Bad inputs
@@ -170,10 +170,42 @@ Not checked
   delays of the gates, the OR cell and the test mux, the clock gate latch timing and any runt that close edges of
   the two gated clocks could make at the OR cell are not simulated, and no SDF of the routed parasitics was
   annotated.
-- The final netlist, which does not exist yet, and a netlist of the working tree's RTL.
+- The runs above used the RTL before the APB drain change; section Final netlist covers the frozen RTL.
 - The register file is the behavioral model in ``macros/``, not a model of the macro's own circuits.
 - One testbench seed and one phase of ``clk_slow`` against ``clk_fast``. The clocks are not commensurate, so the
   36 switches latch at different relative phases, but the phase is not swept.
 - The port scoreboard takes every whole cell with a good header as owed. It does not model credit violations or
   cells cut short, which the run does not send, and it assumes that ``CONTROL`` changes only while no cell is in
   flight.
+
+Final netlist
+-------------
+
+After the APB drain change (commit a6edc74) the start from X no longer reaches the clock mux. ``make signoff``
+on a clean clone of commit 6b0a31c ran the test on the RTL and on the final routed netlist, from X and from a
+seeded random start, and the three bad cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - RTL
+     - Final netlist, from X and random
+   * - Switches at the mux
+     - 36
+     - 36
+   * - Worst switch, to ``switch_pending`` clear
+     - 5.45 slow cycles
+     - 5.45 slow cycles
+   * - Worst switch, to the first edge of the new source
+     - 4.45 slow cycles
+     - 4.45 slow cycles
+   * - Shortest clk_core phase, high and low
+     - 500 ps
+     - 500 ps
+   * - Copies checked; lost, duplicated, reordered
+     - 5,201; 0, 0, 0
+     - 5,201; 0, 0, 0
+
+The netlist runs are zero-delay, as before. The bad cases (a runt phase, a slow switch, a damaged cell stream)
+each failed on exactly the checks that they name.
