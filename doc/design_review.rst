@@ -193,9 +193,15 @@ full pass of the flow.
        accepted with no slot while two other inputs take the grants for six cycles, and both cells leave
        corrupted. The specification's grant within four cycles does not hold (five seen in a soak).
      - high
-     - None yet. The RTL is frozen, so the fix (the slot request during a cut and the grant order) is an
-       RTL change to be made as an ECO. The failing run stays in.
-     - ``make owed-slot`` (fails), ``signoff/pending`` row ``owed_slot``
+     - The port's request was blocked in every cut cycle, which cost it the cycle in which the rotating
+       order would have served it. It is now blocked only when the cut returns the slot to the port,
+       so the port asks in each of the seven cycles before the next bank 0 write, and the order serves
+       every port within seven. The check at the window's start now also fires on a cell accepted at
+       its bank 0 phase without a slot, and fails on the old RTL. The specification states the bound.
+       A second trial, with the cut after six beats, then found an owing cell staged at its bank 0
+       phase in the same cycle as its slot was bound, which staged the old slot. The head of the
+       descriptor FIFO is now held back while its slot is owed.
+     - ``credits`` run (its last trials), ``make owed-slot``, ``runs/owed-slot-fix.rst``
    * - C6
      - The rate-switch test switched at the first ``drained`` and skipped the 100-cycle wait of the
        integration notes, on one seed and one clk_slow phase.

@@ -278,8 +278,11 @@ of ``held`` and ``upstream`` is less than the limit, or a cell owes its slot (se
 claim of an input on the buffer, ``held`` plus the larger of ``upstream`` and its prefetched slot (0
 or 1), then never exceeds 16. The eight claims fit in the 128 slots, so a cell that arrives with a
 credit always finds a slot. The allocator grants up to two slots per cycle, with a find-first from
-the bottom and one from the top of the free bitmap. A served port does not ask again until it has
-used its slot, so every port is served within four cycles, well inside a cell cycle.
+the bottom and one from the top of the free bitmap, to the first and the last requester in an order
+that starts one port later every cycle. A port is therefore served at the latest in the cycle in
+which the order starts at it or at the next port, and a port that asks in seven consecutive cycles
+is always served in one of them. It asks in every cycle from the one after it took its slot, a cut
+included, unless the cut returns the slot to the port.
 
 The credit resynchronization command of input p sets ``upstream`` to 0, and the port then returns
 its limit less ``held`` by the rule above. It serves a link whose upstream element has just been
@@ -418,11 +421,14 @@ staged is sent in full, and its beats after the cut carry undefined data. A cut 
 other error the cell has.
 
 A cell may start in the cycle after a cut, before the port has prefetched its next slot. Such a cell
-is accepted and owes its slot. The port asks for one at once, and the grant, which takes at most
-four cycles, comes before the cell's bank 0 write, which is at least seven cycles after the previous
-cell took the port's slot. A second cell that starts while the port still owes a slot, which takes
-two cuts on one port within about four cycles while every port is refilling, is dropped. Its credit
-is returned and it counts as a frame error.
+is accepted and owes its slot. The previous cell took the port's slot at least eight cycles before
+the new cell's bank 0 write, because its own write window opened at or after the take. The port has
+asked for a slot in each of the seven cycles between, so the grant comes before that write. The slot
+is bound to the cell's descriptor at the edge that ends the grant's cycle, and the descriptor is not
+staged while the port still owes the slot, so the staged copy always carries the bound slot. A second
+cell that starts while the port still owes a slot is dropped. Its credit is returned and it counts
+as a frame error. No stimulus has reached that case, since the cut that ends an owing cell withdraws
+it and clears the debt.
 
 ``CELLS_IN`` counts a cell at its header check when it was accepted and its header passed, so a
 cell cut short later stays counted there.
@@ -1148,10 +1154,16 @@ planned size of section Size.
 RTL freeze
 ==========
 
-The RTL is frozen at commit a6edc74, whose change to the APB drain state answered the four-state
-simulation of the first routed netlist. The first whole sign-off run and the project's own checks
-ran on that RTL. Any later change to ``rtl/`` needs a reason from a report, a review or a failing
-test, and is made as an ECO on the routed database, with the RTL change as a patch in ``eco/``.
+The RTL was frozen at commit a6edc74, whose change to the APB drain state answered the four-state
+simulation of the first routed netlist. Any later change to ``rtl/`` needs a reason from a report, a
+review or a failing test, named in its commit.
+
+One such change followed, for the owed-slot faults that the testbench run ``owed_slot`` found (design
+review row C5, ``runs/owed-slot-fix.rst``). It changes the slot request during a cut and holds back
+the staging of a cell that owes its slot, and nothing else. No release had been made, and the flow
+rebuilds the layout from the RTL in about ten minutes, so the layout was rebuilt from the changed RTL
+inside the frozen outline and signed off again as a whole, rather than patched by an ECO on the routed
+database. A change after a release is made as an ECO, with the RTL change as a patch in ``eco/``.
 
 Protocol models
 ===============

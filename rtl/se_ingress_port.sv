@@ -25,7 +25,6 @@ module se_ingress_port #(
   output logic        accept,
   output logic        take,
   output logic        owed,
-  output logic        cut,
   output logic        recycle,
   output logic        release_held,
   output logic [6:0]  recycle_slot,
@@ -79,6 +78,7 @@ module se_ingress_port #(
   logic        withdraw;
   logic        dropped;
   logic        slot_owed;
+  logic        cut;
   logic        bind_late;
   logic        fifo_empty;
   logic        fifo_single;
@@ -223,7 +223,7 @@ module se_ingress_port #(
   // an owed slot is always bound before the window opens
   always_ff @(posedge clock) begin
     if (reset_n) begin
-      owed_slot_in_time : assert (!(start_window && slot_owed && !pointer_valid));
+      owed_slot_in_time : assert (!(start_window && !pointer_valid && (slot_owed || !pending_valid)));
     end
   end
 
@@ -260,8 +260,9 @@ module se_ingress_port #(
 
   assign {head_slot, head_mask, head_priority, head_distribution, head_rewrite, head_stage} = head_descriptor;
   assign head_valid = !fifo_empty;
-  // the head is held back while it is the cell that is being cut, so that a cut never meets its staging
-  assign head_stageable = !(fifo_single && ((pending_valid && !bank_zero) || (cut && cell_accepted)));
+  // the head is held back while it is the cell that is being cut, so that a cut never meets its staging, and
+  // while it still owes its slot, since the slot bound at its bank 0 phase reaches the head only at that edge
+  assign head_stageable = !(fifo_single && ((pending_valid && !bank_zero) || (cut && cell_accepted) || slot_owed));
 
   // events
   always_ff @(posedge clock) begin

@@ -9,7 +9,6 @@ module se_slot_manager (
   input  logic [7:0]   accept,
   input  logic [7:0]   take,
   input  logic [7:0]   owed,
-  input  logic [7:0]   cut,
   input  logic [7:0]   recycle,
   input  logic [7:0]   release_held,
   input  logic [55:0]  recycle_slot,
@@ -107,13 +106,14 @@ module se_slot_manager (
     end
   end
 
-  // a port asks for a slot only while its credits allow one more cell
+  // a port asks for a slot only while its credits allow one more cell. it also asks in the cycle of a cut
+  // unless the cut returns its slot, since the next cell's bank 0 write can come seven cycles after the take
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       limit[p] = credit_limit[5*p +: 5];
       room[p] = 6'(held[p]) + 6'(upstream[p]) < 6'(limit[p]);
       send[p] = started && room[p] && (pointer_valid[p] || upstream[p] != 5'd0);
-      request[p] = !pointer_valid[p] && !cut[p] && (upstream[p] != 5'd0 || room_seen[p] || owed[p]);
+      request[p] = !pointer_valid[p] && !recycle[p] && (upstream[p] != 5'd0 || room_seen[p] || owed[p]);
     end
   end
 

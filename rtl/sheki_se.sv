@@ -120,7 +120,6 @@ module sheki_se #(
   logic [7:0]   take;
   logic [7:0]   owed;
   logic [7:0]   release_held;
-  logic [7:0]   cut;
   logic [7:0]   recycle;
   logic [55:0]  recycle_slot;
   logic [7:0]   head_valid;
@@ -344,7 +343,6 @@ module sheki_se #(
       .accept(accept[p]),
       .take(take[p]),
       .owed(owed[p]),
-      .cut(cut[p]),
       .recycle(recycle[p]),
       .release_held(release_held[p]),
       .recycle_slot(recycle_slot[7*p +: 7]),
@@ -424,7 +422,6 @@ module sheki_se #(
     .accept(accept),
     .take(take),
     .owed(owed),
-    .cut(cut),
     .recycle(recycle),
     .release_held(release_held),
     .recycle_slot(recycle_slot),

@@ -243,6 +243,7 @@ runs that decided something:
 - ``handoff-views.rst``: the hand-off views held to the final netlist and DEF
 - ``clock-gates-first-branch.rst``: the port clock gates on the clock root's net, three attempts, and clock-tree power
 - ``signoff-release.rst``: ``make signoff`` and the release run on a clean clone of the closure
+- ``owed-slot-fix.rst``: the slot request during a cut and the staging of an owing cell, the two RTL faults and their trials
 
 ``signoff.csv`` holds the main figures of the last whole run, written by the sign-off command itself
 (``make signoff SIGNOFF_FLAGS=--record``); its record check compares later runs with it.

@@ -5,6 +5,7 @@ MUTANT_CASE_DIR = tests/cases
 
 # case:run, where the run must fail with every check that the case's .expected lists
 MUTANT_BENCH_CASES = source_high_grant:credits rank_not_above:distribution low_full_refresh:registers \
+  single_head_unpatched:credits \
   response_sampled_late:registers
 
 # counters that only 2^16 - 1 or 2^32 - 1 events carry or stop, checked by proof
@@ -99,7 +100,8 @@ mutant-send:
 	  [ "$$verdict" = "$$want" ] || { echo "mutant $(MUTANT_SEND_CASE): $$task should give $$want"; exit 1; }; \
 	done
 
-# a cell that starts at its port's bank 0 phase after a port waited six cycles for a slot; the RTL fails this run
+# a cell that starts at its port's bank 0 phase right after a staged cell was cut, while two other ports
+# keep asking for slots; also a sign-off bench run
 owed-slot:
 	@mkdir -p $(BENCH_DIR)
 	@printf '%s\n' $(BENCH_FILES) > $(BENCH_DIR)/files.f

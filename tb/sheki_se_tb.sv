@@ -2437,6 +2437,8 @@ module sheki_se_tb;
            $sformatf("%0d cells left output 4, 16 accepted", int'(delivered[4]) - delivered_before));
       settle_credits(100, "credit_violations_counted");
       check_counters("credit_violations_counted");
+
+      slots_behind_cuts();
     endtask
 
     task automatic run_rate_switch();
@@ -2946,9 +2948,11 @@ module sheki_se_tb;
     // a cell whose first beat comes at its port's bank 0 phase must already have its slot there. Input p sends a
     // cell of seven beats starting at that phase, staged before its cut, then a whole cell, which starts at the
     // same phase a cell cycle later. In each of the six cycles between, two other inputs ask for a slot with a cell
-    // of two beats, chosen so that the allocator serves them ahead of input p for one position of its order; the
-    // trials cover every input, after resets that place the phase at two neighbouring points of that order. Every
-    // whole cell must come out as it was sent. Not one of the sign-off runs: the design fails it
+    // of two beats, chosen so that the allocator serves them ahead of input p for one position of its order. The
+    // trials cover every input after power-on and after lone resets at five marker offsets, which between them put
+    // each input's bank 0 phase at that position of the order. Every whole cell must come out as it was sent. With a cut after six beats the whole cell starts in the cycle after
+    // the cut, before the port is served, so it owes its slot and the slot is bound to its descriptor while that
+    // descriptor is alone in the fifo. The credits run ends with these trials
     int askers [8][6][2] = '{
       '{'{1, 4}, '{2, 6}, '{3, 7}, '{1, 5}, '{2, 6}, '{3, 7}},
       '{'{0, 2}, '{3, 7}, '{4, 5}, '{2, 6}, '{3, 7}, '{0, 4}},
@@ -2959,12 +2963,12 @@ module sheki_se_tb;
       '{'{2, 7}, '{0, 4}, '{1, 5}, '{2, 3}, '{0, 4}, '{1, 5}},
       '{'{0, 3}, '{1, 5}, '{2, 6}, '{0, 4}, '{1, 5}, '{2, 6}}};
 
-    task automatic slot_behind_cut(int p);
+    task automatic slot_behind_cut(int p, int beats);
       int unsigned start;
       send_t item;
       start = next_phase_zero(cycle + 20) + 32'((7 - p) % 8);
       item = plain(unicast_cell(p, 0, (p + 4) % 8, 1'b0));
-      item.cut = 4'd7;
+      item.cut = 4'(beats);
       item.not_before = start;
       source_queue[p].push_back(item);
       send(p, unicast_cell(p, 0, (p + 5) % 8, 1'b0));
@@ -2981,23 +2985,32 @@ module sheki_se_tb;
       wait_cycles(60);
     endtask
 
-    task automatic run_owed_slot();
-      power_on();
-      set_control(0, 1'b0, 1'b0);
+    task automatic slots_behind_cuts();
+      int offsets [5] = '{3, 4, 1, 5, 7};
       scoreboard_check = "slot_before_bank_zero";
-      for (int offset = 3; offset < 5; offset++) begin
-        for (int p = 0; p < 8; p++)
-          slot_behind_cut(p);
+      foreach (offsets[i]) begin
+        for (int p = 0; p < 8; p++) begin
+          slot_behind_cut(p, 7);
+          slot_behind_cut(p, 6);
+        end
         wait_idle(2000, "slot_before_bank_zero");
-        core_reset_alone(10, offset, 1'b0, "slot_before_bank_zero");
+        core_reset_alone(10, offsets[i], 1'b0, "slot_before_bank_zero");
         finish_lone_reset("slot_before_bank_zero");
         resume_after_lone_reset(0, "slot_before_bank_zero");
       end
-      for (int p = 0; p < 8; p++)
-        slot_behind_cut(p);
+      for (int p = 0; p < 8; p++) begin
+        slot_behind_cut(p, 7);
+        slot_behind_cut(p, 6);
+      end
       wait_idle(2000, "slot_before_bank_zero");
       settle_credits(100, "slot_before_bank_zero");
       check_credit_state("slot_before_bank_zero");
+    endtask
+
+    task automatic run_owed_slot();
+      power_on();
+      set_control(0, 1'b0, 1'b0);
+      slots_behind_cuts();
     endtask
 
     // random mixtures of every kind of traffic, for bug hunting over many seeds; not one of the sign-off runs
