@@ -4,9 +4,9 @@ Runs
 Each row is one run of the flow or of the sign-off command on the design named by its RTL state (the time of
 the working tree it read) or its commit. Slack is at the slow corner with 5% derates and the specification's
 uncertainty. Before the clock tree the clocks are ideal and wires are estimated, so hold is not judged and
-there is no overflow or DRC figure yet. Area is the standard-cell area after the stage, macros excluded, except in the last two rows, which
-give sign-off's ``cell_area_um2`` figure of that layout. The last row's slack is sign-off's, over every mode and corner;
-the rows before it give the flow's own extracted reports.
+there is no overflow or DRC figure yet. Area is the standard-cell area after the stage, macros excluded, except in the
+rows of ``make signoff``, which give sign-off's ``cell_area_um2`` figure of that layout. Their slack is sign-off's, over
+every mode and corner; the other rows give the flow's own extracted reports.
 
 .. list-table::
    :header-rows: 1
@@ -219,6 +219,24 @@ the rows before it give the flow's own extracted reports.
      - +16.6 ps at FF
      - 0 DRC
      - 12,183
+   * - 23:20
+     - RTL of commit a3d3301 (owed-slot fix), working tree
+     - final (extracted, after the ECO)
+     - +43.71
+     - 0
+     - +188.3
+     - +18.1 ps at FF
+     - 0 DRC
+     - not recorded
+   * - make signoff
+     - commit a3d3301, clean clone, ``--release``
+     - whole sign-off, SIGNOFF PASS with the release bars
+     - +46.0
+     - 0
+     - +330.8
+     - +17.6 ps at FF
+     - 0 DRC
+     - 12,213
 
 From detailed routing on, the overflow column also gives the router's violation count. Records of the
 runs that decided something:
@@ -243,6 +261,7 @@ runs that decided something:
 - ``handoff-views.rst``: the hand-off views held to the final netlist and DEF
 - ``clock-gates-first-branch.rst``: the port clock gates on the clock root's net, three attempts, and clock-tree power
 - ``signoff-release.rst``: ``make signoff`` and the release run on a clean clone of the closure
+- ``release-1.0.rst``: ``make signoff`` with the release bars on a clean clone of commit a3d3301, CI and the DRC draws
 - ``owed-slot-fix.rst``: the slot request during a cut and the staging of an owing cell, the two RTL faults and their trials
 
 ``signoff.csv`` holds the main figures of the last whole run, written by the sign-off command itself

@@ -1,6 +1,10 @@
 Hand-off views
 ==============
 
+The release run of commit a3d3301 (``release-1.0.rst``) built the views from its own final layout and
+checked them in the same way: every arc of the six views within 0.6 ps of the netlist, and the LEF equal
+to the DEF on all 1,187 pins. The record below is of the first build of the views.
+
 The hand-off views were built and checked on a copy of the final layout of the clean-clone build of
 commit 6b0a31c, the layout that the whole sign-off run judged. The checkout was commit b8c1b20 with
 the hand-off changes in its working tree, so the register files were timed with the scaled register

@@ -157,8 +157,9 @@ RTL::
    CHECK slot_before_bank_zero FAIL (110 checked, 10 failed)
    BENCH FAIL (1 checks failed)
 
-Inputs 0 and 4 were hit after power-on and again after the first reset. The RTL is frozen and was
-not changed. The run stays in as a listed miss until the design answers it.
+Inputs 0 and 4 were hit after power-on and again after the first reset. The RTL was not changed in
+this run's commit, and the run stayed in as a listed miss. The fault was fixed later, together with a
+second one that a new trial found (``owed-slot-fix.rst``).
 
 Not run
 -------

@@ -7,7 +7,10 @@ them at the output of the clock mux, on the RTL and on the final routed netlist.
    make rate-switch rate-switch-case
    make rate-switch-netlist RATE_SWITCH_NETLIST=<final layout>/sheki_se.v
 
-The netlist was the current final layout's (SHA-256 245879d54c58). A later netlist is given by the same
+The netlist was the current final layout's (SHA-256 245879d54c58). The release run of commit a3d3301
+repeated both sets on the changed RTL and on its own final netlist (SHA-256 9d522af16697). The figures
+that it printed (switches, worst switch time, shortest phase, copies checked, lost, duplicated and
+reordered) came out the same as below; the others were not read again. A later netlist is given by the same
 variable, which defaults to ``build/final/sheki_se.v``. Each run takes one thread and three run at once
 (``RATE_SWITCH_THREADS``). The RTL set took 19 s and the netlist set 26 s, compilation included.
 

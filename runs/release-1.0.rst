@@ -1,0 +1,94 @@
+Release 1.0
+===========
+
+``make signoff SIGNOFF_FLAGS="--release -j 8"`` ran on a clean clone of commit a3d3301, with a copy of
+the locked limits beside it and ``build/`` linked to an empty cache folder. It rebuilt the design from
+the RTL to GDS and the hand-off views (714 s on 8 threads), checked the views (169 s, the cases 50 s),
+ran the sign-off command with the release bars (4,965 s), and then the project's own checks and their
+failing cases. All 16 steps passed in 7,253 s. CI ran on another clean clone of the same commit during
+the flow and the first part of the sign-off command, and DRC draws with other seeds ran beside it.
+
+An earlier try with ``--record --release`` stopped at once: the command compares a release with the
+record and writes the record only in a run of its own. The release run therefore compared its figures
+with ``runs/signoff.csv`` of commit 549d20e, and all 20 lay within 2%.
+
+::
+
+   PASS  slack        69 of 69 items passed, 1666 s
+   PASS  clocks       ... port_skew/full/SS/clk_core 0.01288 ns (at most 0.05); 0 of 1085 port registers over
+   PASS  ir           drop/VDD 0.86929 %, drop/VSS 1.0129 % (at most 2), at u_cell_buffer.g_bank[1].u_sram.u_macro
+   PASS  drc          3 of 3 items passed, 2249 s
+           note: the deck ran on 51 of the die's 252 windows; --seed draws others
+           note: 62648 markers lie in 14 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed (29 of 30, 18 of 20 in control)
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS sheki_se: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff steps took 7253 s
+   16 passed, 0 failed
+
+The worst setup path is a register file read, from bank 4 to an egress data register, at +46.0 ps in
+mode ``full`` at SS with the scaled SS view (an estimate). Hold is +17.6 ps at FF, between two entries
+of a descriptor FIFO through the scan input.
+
+.. list-table:: Against the whole sign-off run of commit 549d20e (``signoff-release.rst``)
+   :header-rows: 1
+
+   * - Figure
+     - Commit 549d20e
+     - Commit a3d3301
+   * - Setup, worst (full, SS)
+     - +47.3 ps
+     - +46.0 ps
+   * - Setup, reduced and shift (SS)
+     - +314 ps, +764 ps
+     - +331 ps, +717 ps
+   * - Hold, worst (FF)
+     - +16.6 ps
+     - +17.6 ps
+   * - Port registers from their mean (SS)
+     - 12.5 ps
+     - 12.9 ps
+   * - Clock tree skew, SS and FF (own check)
+     - 34.5 ps, 20.4 ps
+     - 32.9 ps, 25.0 ps
+   * - Insertion from the mux, SS (own check)
+     - 261.6 ps
+     - 258.7 ps
+   * - Static IR drop, VDD and VSS
+     - 0.87%, 1.01%
+     - 0.87%, 1.01%
+   * - Power, workload at TT
+     - 101.2 mW
+     - 101.0 mW
+   * - Synthesized cells, placed cells
+     - 74,094, 84,245
+     - 74,211, 84,623
+   * - SLVT share
+     - 6.9%
+     - 7.9%
+   * - Wire length
+     - 544,915 um
+     - 540,598 um
+   * - Mutants caught (all, control)
+     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+
+The project's own checks gave: scan shift through all 16 chains with 0 mismatches and every chain equal
+to the stitcher's record; 18 control outputs known from 14 cycles after release in the four-state run;
+rate switch on the RTL (16 runs) and the final netlist (4 runs) with the same figures as before (worst
+5.50 slow cycles, 500 ps phases, 0 lost, duplicated or reordered over 81,103 and 20,594 copies); the
+view check with every arc within 0.6 ps (4,606 figures in each of six views) and the LEF equal to the
+DEF on all 1,187 pins; and every failing case failing as expected.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit a3d3301 with an empty ``HOME``: 7 passed, 0 failed in 837 s,
+while the release run shared the machine. A first CI attempt on the same clone was invalid, since two
+copies of it ran in one folder after a restart that did not stop the first, and was discarded.
+
+Not run
+-------
+
+``runs/signoff.csv`` was not renewed, because a record run and a release run cannot be one run. Its
+figures are those of commit 549d20e, which the release run matched within 2%.
