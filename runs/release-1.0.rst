@@ -80,6 +80,51 @@ rate switch on the RTL (16 runs) and the final netlist (4 runs) with the same fi
 view check with every arc within 0.6 ps (4,606 figures in each of six views) and the LEF equal to the
 DEF on all 1,187 pins; and every failing case failing as expected.
 
+DRC draws
+---------
+
+The deck runs on 51 of the die's 252 windows of about 10 um a draw, and ``--seed`` draws others. The
+release layout was drawn 20 times in full: the release run's own draw and 19 runs of
+``signoff run signoff/sheki_se.toml --only drc --seed N`` on a second clean build of commit a3d3301,
+whose GDS is equal to the release run's shape for shape (KLayout's layout comparison; the files differ
+only in their time stamps). The seeds were chosen to reach windows not yet drawn: for seeds 5 to 35 a run
+was started and stopped once it had written its window clips, and the runs kept were those that added
+windows. ``scripts/drc_window_cover.py`` places each clip on the grid of 18 by 14 windows from the shapes
+that the clip cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Verdict
+     - Stock-rule markers (rules)
+     - Windows new to the draws above it
+   * - release run
+     - pass
+     - 62,648 (14)
+     - 51
+   * - seeds 5, 6, 7, 8, 9, 10
+     - pass each
+     - 62,667 to 64,712 (13 to 16)
+     - 35, 34, 22, 22, 16, 17
+   * - seeds 12, 13, 14, 16, 18, 19
+     - pass each
+     - 62,183 to 65,350 (15 to 16)
+     - 6, 9, 4, 3, 3, 6
+   * - seeds 20, 21, 25, 26, 27, 29, 31
+     - pass each
+     - 63,765 to 66,699 (13 to 17)
+     - 2, 2, 1, 1, 1, 1, 2
+
+No draw found a violation outside the rules that stock blocks break too. Together they drew 238 of the
+252 windows. The other 14 (columns 8 and 9 in rows 3 to 5 and 8 to 10, and windows 6,10 and 11,9) lie
+37% to 84% under the register file banks, which are black boxes in the GDS. None of them came up in any
+of the draws whose clips were read: the default and seeds 5 to 35 on this layout, and the default and
+seeds 1 to 4 on the layout of commit 549d20e. The default draw of this layout shares 46 of its 51
+windows with that of the earlier layout, so the draw depends on the layout as well as the seed, and it
+appears to pass over windows with few shapes. How the command draws was not read, and these 14 windows
+were not checked.
+
 CI
 --
 
