@@ -221,11 +221,12 @@ full pass of the flow.
      - DRC ran on 51 of the die's 252 windows, and the IR figure rests on a feed along every pin that the
        chip may not give.
      - medium
-     - Four more draws of the deck with other seeds on the release layout: about 150 of the 252
-       windows drawn in all, none with a violation beyond the stock rules; the rest are not drawn yet.
+     - Twenty draws of the deck on the layout of release 1.0 (its own and 19 other seeds) reached 238 of
+       the 252 windows, none with a violation beyond the stock rules. The 14 others lie mostly under the
+       black-box banks, no draw picked them, and they are not checked.
        With one point per rail every 50 um the drop is 3.5%; M9 straps of 4.0 um every 10.8 um per rail
        hold it at 1.7% and 1.8% at no cost in signal tracks (estimate).
-     - ``runs/signoff-release.rst``, ``runs/power-grid-coarse-feed.rst``
+     - ``runs/release-1.0.rst``, ``runs/power-grid-coarse-feed.rst``
    * - C9
      - The plan's 50,000 placed instances stood against 83,232, the picture hid the floorplan, and CI took
        35 minutes against its 20-minute aim.
