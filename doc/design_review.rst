@@ -201,7 +201,8 @@ full pass of the flow.
        A second trial, with the cut after six beats, then found an owing cell staged at its bank 0
        phase in the same cycle as its slot was bound, which staged the old slot. The head of the
        descriptor FIFO is now held back while its slot is owed.
-     - ``credits`` run (its last trials), ``make owed-slot``, ``runs/owed-slot-fix.rst``
+     - ``credits`` run (its last trials), ``make owed-slot``, ``make grant-bound``,
+       ``runs/owed-slot-fix.rst``
    * - C6
      - The rate-switch test switched at the first ``drained`` and skipped the 100-cycle wait of the
        integration notes, on one seed and one clk_slow phase.

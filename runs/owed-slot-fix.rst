@@ -65,8 +65,17 @@ The sign-off command's lock, design, bench and coverage checks passed on the cha
 30 and 18 of 20 in control caught, with the same three survivors as before (27, 100 and 104). Mutant 90
 had survived the request fix alone, since the only owing cells then came at inputs 0 and 4.
 
+Grant bound
+-----------
+
+``make grant-bound`` checks the bound on the slot manager alone with SymbiYosys, counting the cycles in
+which a port surely asks (it owes a slot, has none and returns none). With two free slots assumed in
+every cycle, which the credit limits leave, k-induction proves that the count never exceeds seven. From
+reset, without that assumption, a 40-cycle check finds no count over seven (40 cycles grant at most 80 of
+the 128 slots). With six as the bound it fails at step 8, so seven is the tightest bound. These checks
+were added after the release commit and ran on its RTL.
+
 Not run
 -------
 
-The grant bound of seven cycles is argued above from the order and the request rule and exercised by
-the trials. It is not proved formally, and no run measures the longest wait.
+No simulation measures the longest wait; the trials show only that the waits they make stay in time.

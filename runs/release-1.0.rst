@@ -132,6 +132,14 @@ CI
 while the release run shared the machine. A first CI attempt on the same clone was invalid, since two
 copies of it ran in one folder after a restart that did not stop the first, and was discarded.
 
+After the release
+-----------------
+
+``make mutant-send``, one of the project's mutant cases (not part of ``make signoff`` or CI), no longer
+ran on the release commit: its harness and patch still named the slot manager's ``cut`` input, which the
+owed-slot fix removed. The next commit mends both and adds ``make grant-bound``; ``make mutant-cases``
+then passed whole on the release RTL. Neither changes the RTL or the layout.
+
 Not run
 -------
 

@@ -16,7 +16,7 @@ MUTANT_FORMAL_TIMEOUT = 900
 # a credit term that the limits of 0 to 16 hide
 MUTANT_SEND_CASE = upstream_top_bit
 
-.PHONY: mutant-cases mutant-bench-cases mutant-counters mutant-counter-cases mutant-send owed-slot
+.PHONY: mutant-cases mutant-bench-cases mutant-counters mutant-counter-cases mutant-send owed-slot grant-bound
 
 mutant-cases: mutant-bench-cases mutant-counters mutant-counter-cases mutant-send
 
@@ -108,3 +108,17 @@ owed-slot:
 	@$(call run_bench,$(BENCH_DIR)/files.f,owed_slot,$(BENCH_DIR)/owed_slot.log); \
 	  grep -E '^(MISS|CHECK .* FAIL|BENCH)' $(BENCH_DIR)/owed_slot.log | head -12; \
 	  grep -q '^BENCH PASS' $(BENCH_DIR)/owed_slot.log
+
+# the slot allocator serves a port that asks in seven consecutive cycles: proved with two free slots
+# assumed, checked from reset for 40 cycles without that assumption, and shown false for six
+GRANT_DIR = $(BUILD)/grant_bound
+
+grant-bound:
+	@rm -rf $(GRANT_DIR) && mkdir -p $(GRANT_DIR)
+	@cp rtl/se_slot_manager.sv $(MUTANT_CASE_DIR)/slot_grant_check.sv $(MUTANT_CASE_DIR)/slot_grant.sby $(GRANT_DIR)/
+	@for entry in bound:PASS from_reset:PASS too_tight:FAIL; do \
+	  task=$${entry%%:*}; want=$${entry##*:}; \
+	  verdict=$$($(call formal_task,$(GRANT_DIR),slot_grant.sby,$$task)); \
+	  echo "grant bound: $$task $$verdict"; \
+	  [ "$$verdict" = "$$want" ] || { echo "grant bound: $$task should give $$want"; exit 1; }; \
+	done
