@@ -140,8 +140,11 @@ ran on the release commit: its harness and patch still named the slot manager's 
 owed-slot fix removed. The next commit mends both and adds ``make grant-bound``; ``make mutant-cases``
 then passed whole on the release RTL. Neither changes the RTL or the layout.
 
-Not run
--------
+Record
+------
 
-``runs/signoff.csv`` was not renewed, because a record run and a release run cannot be one run. Its
-figures are those of commit 549d20e, which the release run matched within 2%.
+A record run and a release run cannot be one run, so ``signoff run signoff/sheki_se.toml --record -j 8``
+ran afterwards on the release layout of the same clone, into a folder of its own. It ended in SIGNOFF
+PASS (28 passed; frozen, antenna, rebuilt, levels, faults and record not applicable) with the same
+figures as the release run, the slack to the picosecond (setup 0.046002 ns, hold 0.017576 ns), and wrote
+``runs/signoff.csv``, which is committed from it.

@@ -4,16 +4,16 @@ sheki_se,bench_egress_gbps,512
 sheki_se,bench_latency_cycles,18
 sheki_se,bench_window_end_ns,4728
 sheki_se,bench_window_start_ns,2728
-sheki_se,cell_area_um2,12183.2
+sheki_se,cell_area_um2,12213.5
 sheki_se,core_area_um2,23416.2
 sheki_se,die_area_um2,24768.1
 sheki_se,excepted_endpoints,434
 sheki_se,exceptions,14
-sheki_se,hold_slack_ns,0.016567
+sheki_se,hold_slack_ns,0.017576
 sheki_se,max_delays_ns,1
 sheki_se,period_ns,1
-sheki_se,power_mw,101.245
-sheki_se,setup_slack_ns,0.047342
-sheki_se,synth_cells,74094
+sheki_se,power_mw,101.045
+sheki_se,setup_slack_ns,0.046002
+sheki_se,synth_cells,74211
 sheki_se,timed_endpoints,92513
-sheki_se,wire_length_um,544915
+sheki_se,wire_length_um,540598
