@@ -70,7 +70,7 @@ Grant bound
 
 ``make grant-bound`` checks the bound on the slot manager alone with SymbiYosys, counting the cycles in
 which a port surely asks (it owes a slot, has none and returns none). With two free slots assumed in
-every cycle, which the credit limits leave, k-induction proves that the count never exceeds seven. From
+every cycle, which the specification argues the credit limits leave, k-induction proves that the count never exceeds seven. From
 reset, without that assumption, a 40-cycle check finds no count over seven (40 cycles grant at most 80 of
 the 128 slots). With six as the bound it fails at step 8, so seven is the tightest bound. These checks
 were added after the release commit and ran on its RTL.

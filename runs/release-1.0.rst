@@ -10,7 +10,7 @@ the flow and the first part of the sign-off command, and DRC draws with other se
 
 An earlier try with ``--record --release`` stopped at once: the command compares a release with the
 record and writes the record only in a run of its own. The release run therefore compared its figures
-with ``runs/signoff.csv`` of commit 549d20e, and all 20 lay within 2%.
+with ``runs/signoff.csv`` of commit 549d20e, and all 18 recorded figures lay within 2%.
 
 ::
 
@@ -20,9 +20,10 @@ with ``runs/signoff.csv`` of commit 549d20e, and all 20 lay within 2%.
    PASS  drc          3 of 3 items passed, 2249 s
            note: the deck ran on 51 of the die's 252 windows; --seed draws others
            note: 62648 markers lie in 14 rules that stock blocks break too, and are not judged
-   PASS  mutants      2 of 2 items passed (29 of 30, 18 of 20 in control)
-   PASS  record       20 of 20 items passed
+   PASS  mutants      2 of 2 items passed, 2649 s
+   PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS sheki_se: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   ...
    signoff steps took 7253 s
    16 passed, 0 failed
 
@@ -87,9 +88,9 @@ The deck runs on 51 of the die's 252 windows of about 10 um a draw, and ``--seed
 release layout was drawn 20 times in full: the release run's own draw and 19 runs of
 ``signoff run signoff/sheki_se.toml --only drc --seed N`` on a second clean build of commit a3d3301,
 whose GDS is equal to the release run's shape for shape (KLayout's layout comparison; the files differ
-only in their time stamps). The seeds were chosen to reach windows not yet drawn: for seeds 5 to 35 a run
-was started and stopped once it had written its window clips, and the runs kept were those that added
-windows. ``scripts/drc_window_cover.py`` places each clip on the grid of 18 by 14 windows from the shapes
+only in their time stamps). The seeds were chosen to reach windows not yet drawn. Seed 5 ran in full from the
+start; for seeds 6 to 35 a run was started and stopped once it had written its window clips, and the
+seeds that added windows were run again in full. ``scripts/drc_window_cover.py`` places each clip on the grid of 18 by 14 windows from the shapes
 that the clip cut.
 
 .. list-table::
@@ -129,16 +130,20 @@ CI
 --
 
 ``.ci/run`` on a clean clone of commit a3d3301 with an empty ``HOME``: 7 passed, 0 failed in 837 s,
-while the release run shared the machine. A first CI attempt on the same clone was invalid, since two
-copies of it ran in one folder after a restart that did not stop the first, and was discarded.
+while the release run shared the machine. An earlier attempt in another clone was discarded: a restart
+did not stop the first copy, so two copies ran in one folder and broke each other's builds. CI also
+passed on a clean clone of commit 53abc69 (7 passed, 0 failed, 782 s) while the record run below shared
+the machine.
 
 After the release
 -----------------
 
-``make mutant-send``, one of the project's mutant cases (not part of ``make signoff`` or CI), no longer
-ran on the release commit: its harness and patch still named the slot manager's ``cut`` input, which the
-owed-slot fix removed. The next commit mends both and adds ``make grant-bound``; ``make mutant-cases``
-then passed whole on the release RTL. Neither changes the RTL or the layout.
+``make mutant-send``, one of the project's mutant cases, no longer ran on the release commit: its
+harness and patch still named the slot manager's ``cut`` input, which the owed-slot fix removed. Nothing
+ran the mutant cases, since neither ``make signoff`` nor CI called them, so the release run could not see
+it. Commit 53abc69 mends both and adds ``make grant-bound``; ``make mutant-cases`` then passed whole on
+the release RTL. ``make signoff`` now runs ``make mutant-cases`` and ``make grant-bound`` as two more
+steps, which the release run did not have. Neither change touches the RTL or the layout.
 
 Record
 ------

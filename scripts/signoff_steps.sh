@@ -45,6 +45,8 @@ step four_state_case make four-state-case
 step rate_switch make rate-switch
 step rate_switch_netlist make rate-switch-netlist
 step rate_switch_case make rate-switch-case
+step mutant_cases make mutant-cases
+step grant_bound make grant-bound
 
 echo "signoff steps took $SECONDS s"
 if [ -n "$failures" ]; then

@@ -36,39 +36,7 @@ module slot_grant_check #(
   logic [39:0]  held_count;
   logic [39:0]  upstream_count;
 
-  se_slot_manager u_dut (
-    .clock(clock),
-    .reset_n(reset_n),
-    .started(started),
-    .credit_limit(credit_limit),
-    .resync(resync),
-    .credit_used(credit_used),
-    .accept(accept),
-    .take(take),
-    .owed(owed),
-    .recycle(recycle),
-    .release_held(release_held),
-    .recycle_slot(recycle_slot),
-    .lane_enqueue(lane_enqueue),
-    .lane_discard(lane_discard),
-    .lane_port(lane_port),
-    .lane_slot(lane_slot),
-    .lane_copies(lane_copies),
-    .lane_copy(lane_copy),
-    .selected(selected),
-    .selected_slot(selected_slot),
-    .high_lookup_slot(high_lookup_slot),
-    .low_lookup_slot(low_lookup_slot),
-    .pointer_valid(pointer_valid),
-    .pointer_slot(pointer_slot),
-    .credit_available(credit_available),
-    .ingress_credit(ingress_credit),
-    .high_lookup_copy(high_lookup_copy),
-    .low_lookup_copy(low_lookup_copy),
-    .credits_settled(credits_settled),
-    .held_count(held_count),
-    .upstream_count(upstream_count)
-  );
+  se_slot_manager u_dut (.*);
 
   // consecutive cycles in which port p surely asks: it owes a slot, has none and returns none
   logic [3:0]   asking [8];
