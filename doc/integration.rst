@@ -287,32 +287,39 @@ Rate switch
 1. Set ``CONTROL.hold`` in every element. Stop the external sources from sending cells and the sinks
    from returning credits.
 2. Wait until every element reports ``STATUS.drained`` and every source and sink confirms that it
-   has stopped. Then wait a further 100 clk_core cycles before the first switch command.
+   has stopped. In a fabric that holds an element of release 1.0 (``ID`` 0x5345_0001), then wait a
+   further 1,300 clk_core cycles before the first switch command.
 3. Write ``SWITCH`` with the new rate in every element. A write that ends with PSLVERR found its
    element not held or not drained, so go back to step 2 for it.
 4. Wait until every element reports the new ``STATUS.active_rate`` with ``switch_pending`` at 0.
    The sources, sinks and the slot marker change to the new rate as well.
 5. Let at least one marker reach every element at the new rate. The elements are still drained, so
    the marker loads their phase.
-6. Clear ``hold`` in every element and release the sources and sinks.
+6. Clear ``hold`` in every element and release the sources and sinks. Hold must not be cleared in
+   any element while one of them still reports ``switch_pending``.
 
 Cells in the buffers stay there through the switch and leave after step 6. The quiet links of step
 2 are what keep the switch from losing a cell or a credit, because a beat or pulse sent while a
 neighbor's clock is stopped is lost. ``SWITCH_ERRORS`` counts any that arrive while a switch is
 pending, and stays 0 in a correct sequence.
 
-The extra wait of step 2 covers credits returned late. Under hold the descriptor FIFOs keep
-staging, two heads per port and cell cycle, so a discarded cell behind up to 15 others is freed, and
-its credit sent upstream, well after the last beat arrived: the chain of stagings starts at the last
-select before hold lands, and the rate-switch test saw such a credit 111 to 123 cycles after the
-last beat and at most 54 cycles after ``drained`` rose. ``drained`` can already be 1 then, because
-the cell still counts in ``held`` until it is freed. The element itself then
-leaves drained and refuses a switch command, but its upstream neighbor may already have switched,
-and the wait lets every such credit land before any clock stops.
+Once a release 1.1 element (``ID`` 0x5345_0002) reports ``drained``, it sends no credit pulse
+until its hold is cleared or a beat reaches it, so every pulse toward a neighbor has landed by then
+and no wait is needed. Under hold its descriptor FIFOs keep staging, and ``drained`` rises only once
+no further staging can free a cell before hold clears, at most 1,312 cycles after hold is set and
+the links fall quiet, and 16 to 23 cycles after in the common case (the Sheki-SE specification,
+section Hold, drain and the rate switch).
 
-The rate-switch test runs these six steps with the testbench as every neighbor, with the
-100-cycle wait, up to 80 reads of ``STATUS`` for drained, up to four commands, up to 40 reads for
-the new rate, and a marker at the new rate before hold clears.
+A release 1.0 element reports ``drained`` while a discarded cell may still be staged under hold.
+Its credit leaves when that cell is freed, which the staging rules bound at 1,288 cycles after the
+links fall quiet and so at 1,272 cycles after ``drained`` rose. The wait of step 2 covers it. The
+rate-switch test of release 1.0 saw such a credit up to 54 cycles after ``drained`` rose, and used
+a wait of 100 cycles, which covers that test but is not a bound. A chip built from one hardened
+block holds one release, and then only a 1.0 block needs the wait.
+
+The rate-switch test runs these six steps with the testbench as every neighbor, without the wait,
+up to 80 reads of ``STATUS`` for drained, up to four commands, up to 40 reads for the new rate, and
+a marker at the new rate before hold clears.
 
 Lone reset of one element
 -------------------------
@@ -321,10 +328,11 @@ A core reset of one element E alone loses the cells in E and on its links. This 
 credits of every link around E back into agreement so that no further cell is lost.
 
 1. Assert E's ``core_reset_n`` and leave its ``apb_reset_n`` high.
-2. Set ``hold`` in every upstream neighbor (feeding an input of E) and every downstream neighbor
-   (fed by an output of E). Stop external sources that feed E and sinks fed by E.
-3. Wait until these neighbors report ``drained``, which they do only once they owe no credit, so
-   that no pulse toward E is still to come.
+2. Set ``hold`` in every upstream neighbor (feeding an input of E), every downstream neighbor (fed
+   by an output of E), and every other element that feeds one of those downstream neighbors. Stop
+   external sources that feed E or a downstream neighbor, and sinks fed by E.
+3. Wait until these elements report ``drained``, so that no pulse toward E is still to come. In a
+   fabric that holds a release 1.0 element, then wait a further 1,300 clk_core cycles.
 4. Release E's reset. E starts on the next marker and returns 16 credits on each input. Wait until
    E's ``CREDIT_STATE`` shows ``upstream`` at 16 on every input.
 5. Write E's ``CONTROL``, ``CREDIT_LIMIT`` and ``DOWNSTREAM_LIMIT``.
@@ -333,7 +341,14 @@ credits of every link around E back into agreement so that no further cell is lo
    counts of its sender follow.
 7. Wait until ``CREDIT_STATE`` shows ``held`` + ``upstream`` equal to the limit on every input of E
    and on every downstream input fed by E.
-8. Clear ``hold`` in the neighbors and release the sources and sinks.
+8. Clear ``hold`` in the elements held at step 2 and release the sources and sinks.
+
+The other feeders of a downstream neighbor are held as well because of distribution mode. A cell
+that reaches such a neighbor on another input after it reported ``drained`` changes its occupancy
+order, which can let a blocked head on the input fed by E be staged. A discarded cell behind that
+head is then freed, and its credit reaches E between steps 4 and 6, so that E ends one credit ahead
+of the neighbor's count and a later cell of E is dropped as a credit violation. In routing mode no
+such cell can release the input fed by E, but the sequence holds them in both modes.
 
 With L at 16 everywhere the resynchronization of E's own inputs changes nothing. With a lower L it
 is needed, because E's upstream neighbors stop counting at L while E counts the 16 credits it

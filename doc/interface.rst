@@ -260,7 +260,7 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x5345_0001
+     - 0x5345_0002 (release 1.1), 0x5345_0001 (release 1.0)
      - fixed
    * - 0x004
      - ``CONTROL``
@@ -345,10 +345,10 @@ it, and a write of any value clears it. Counters are 32 bits wide and stop at 0x
    write has taken effect. ``hold`` stops new selects, and cells already being sent finish.
 
 ``STATUS``
-   ``drained`` is 1 while the element is held and its links are quiet, as ``doc/plan.rst``
-   defines it (section Hold, drain and the rate switch). ``active_rate`` is the rate of the running
-   source (0 full, 1 reduced) and keeps its value through a lone reset of either domain. After
-   power-on it is 0. ``switch_pending`` is 1 from an accepted switch command until the mux reports
+   ``drained`` is 1 while the element is held, its links are quiet and its staging is still, as
+   ``doc/plan.rst`` defines it (section Hold, drain and the rate switch). ``active_rate`` is the
+   rate of the running source (0 full, 1 reduced) and keeps its value through a lone reset of
+   either domain. After power-on it is 0. ``switch_pending`` is 1 from an accepted switch command until the mux reports
    the new source, and ``started`` is 1 once the element has started after a core reset.
 
 ``SWITCH``
@@ -440,6 +440,9 @@ These are the outcomes wherever two requests meet on one address or resource.
    * - ``hold`` cleared while a switch is pending
      - Allowed by the port. Selects resume, and the switch completes, which breaks the fabric
        sequence in ``doc/integration.rst``.
+   * - A cut of a cell that owes its slot, and a slot grant to its port at the same edge
+     - The cell is withdrawn at that edge: its descriptor leaves the tail of the FIFO and ``held``
+       falls. The granted slot stays with the port as its prefetched slot.
    * - An APB transfer while clk_core is stopped during a switch
      - It waits, and completes once clk_core runs from the new source.
    * - An APB transfer while the core is in reset

@@ -152,7 +152,8 @@ A cell fails its header check, and is discarded, in any of these cases:
 
 A discarded cell is written to its slot like any other, so that the write crossbar stays on its
 schedule. Its slot is freed at the edge where it would have been staged, its credit returns, and a
-header error is counted. The mode and stage in force at the header check decide the checks and the
+header error is counted. A discarded head is freed at its port's staging phase whatever the state of
+the queues and the reservation, and it never sets a waiting flag or holds the token. The mode and stage in force at the header check decide the checks and the
 route of a cell.
 
 Cell cycle
@@ -346,6 +347,14 @@ waiting flag. One token passes in round-robin order among the waiting ports. Whi
 the token, the marked queues of its head are reserved for it, and no other port may enqueue into
 them. The token moves to the next waiting port in port order once the holder has staged its head
 or is not waiting. A head in distribution mode reserves nothing, because it has no fixed queue.
+
+A port's waiting flag is set or cleared at the edge that ends each of its staging phases, and is
+cleared at the edge after a cycle in which its FIFO is empty. The token moves at the edge after a cycle in
+which its holder's flag is clear and another port's flag is set, to the first such port after the
+holder in port order, and otherwise stays where it is. A holder whose flag is clear reserves
+nothing. The reservation of a new holder, or of a holder whose flag was just set, closes the
+queues to the other ports from the cycle after the one in which it appears, so the other ports'
+stagings of that one cycle still see the previous reservation.
 Each queue gains one entry per cell cycle while its output has credit and hold is clear, so a
 multicast head that needs several full queues is staged within a bounded time instead of losing
 every freed entry to unicast cells.
@@ -428,7 +437,9 @@ is bound to the cell's descriptor at the edge that ends the grant's cycle, and t
 staged while the port still owes the slot, so the staged copy always carries the bound slot. A second
 cell that starts while the port still owes a slot is dropped. Its credit is returned and it counts
 as a frame error. No stimulus has reached that case, since the cut that ends an owing cell withdraws
-it and clears the debt.
+it and clears the debt. The withdrawal removes the cell's descriptor from the tail of the FIFO and
+lowers ``held`` at the edge that ends the cut cycle, and a slot granted at that edge stays with the
+port as its prefetched slot.
 
 ``CELLS_IN`` counts a cell at its header check when it was accepted and its header passed, so a
 cell cut short later stays counted there.
@@ -437,11 +448,71 @@ Hold, drain and the rate switch
 ===============================
 
 ``CONTROL.hold`` makes the element finish the cells that it is sending and start no new select.
-Cells keep arriving and credits keep returning while hold is set. ``STATUS.drained`` is 1 when hold
-is set, every egress port is idle, every input owes no credit (``held`` + ``upstream`` is at least
-its limit), and no ingress valid beat and no egress credit pulse has been seen for 16 cycles. The
-credit condition keeps a pulse owed after the last free from reaching a neighbor whose clock has
-already stopped. Cells can stay in the buffer through a switch.
+Cells keep arriving and credits keep returning while hold is set, and the descriptor FIFOs keep
+staging: a head whose queues have room is staged, and a discarded head is freed. A head whose
+marked queue is full, or reserved by a waiting holder, waits until hold clears, and so does every
+descriptor behind it in its FIFO, a discarded one included.
+
+``STATUS.drained`` is 1 when all of these hold:
+
+- hold is set,
+- every egress port is idle,
+- every input owes no credit (``held`` + ``upstream`` is at least its limit),
+- the last 16 cycles were quiet.
+
+A cycle is quiet when hold is set in it, no ingress valid beat and no egress credit pulse is seen in
+it, and staging was still in the cycle before it. Staging is still in a cycle when no descriptor is
+in the lane registers (staged or discarded at the edge before), no FIFO head is held back (while
+its cell's bank 0 write is pending, while its cell is being cut, or while it owes its slot), and
+the token holder and its reserved queues are the same as in the cycle before. The staging condition
+reaches the rate control through a register, because its terms come from every port and the
+scheduler. ``drained`` therefore rises 18 cycles after the last cycle in which staging was not
+still, 17 cycles after the last beat or egress credit pulse, and no earlier than 16 cycles after the
+first cycle of hold.
+
+Once ``drained`` is 1, the element sends no credit pulse upstream until hold is cleared, a beat
+arrives on an ingress link, or software raises a credit limit or writes ``RESYNC``. A credit pulse
+needs ``held`` + ``upstream`` below the limit, so it needs a free or a write of software. Selects
+stop with hold, and the credit condition shows that the frees of the last selects have been
+returned. A cut is seen in the cycle after its last beat and is returned within the quiet cycles.
+That leaves the staging of a discarded head. With hold set and no beat, the inputs of every
+staging decision are the FIFO heads, the fill levels of the queues, the occupancy order and the
+reservation, and none of them changes in a still cycle. Every port meets a staging phase every four
+cycles, so the 16 quiet cycles meet each port at least three times with the same inputs, and every
+head that is present was blocked there. A blocked head sets its port's waiting flag at its first
+phase, so a holder that is not waiting passes the token within the quiet cycles, which starts them
+again. After 16 quiet cycles the holder waits, and keeps waiting while its head is blocked, so no
+input of a staging decision can change before hold clears or a beat arrives. A credit that can
+only come after hold clears is safe, because every neighbor's clock runs again once the sequences
+of ``doc/integration.rst`` clear hold.
+
+With hold set and the links quiet from cycle t0 (the later of the cycle in which hold is set and
+that of the last beat or egress credit pulse), ``drained`` rises by t0 + 1,312 in every reachable
+state:
+
+- Hold-backs end by t0 + 8. A pending bank 0 write ends at the port's bank 0 phase, within eight
+  cycles of acceptance, an owing cell gets its slot within seven cycles (section Slots and
+  credits), and a cut lasts one cycle.
+- Each descriptor is staged or discarded once, and the FIFOs hold at most 128 descriptors, one for
+  each slot.
+- While a staging is still to come, it follows the previous one within 10 cycles. The FIFO heads,
+  queues and occupancy order are updated two edges after a staging, every port meets its next phase
+  within four cycles and sets or clears its waiting flag, the token moves one edge later and its
+  reservation closes the queues one cycle after that, and every port meets a phase of the new
+  reservation within four more cycles. If no staging comes in these 10 cycles, none comes before
+  hold clears.
+- After the last staging the token can still move, at the latest six cycles later, and ``drained``
+  rises 18 cycles after that move.
+
+The last staging is therefore at most at t0 + 8 + 128 x 10 = t0 + 1,288, and ``drained`` rises by
+t0 + 1,288 + 24 = t0 + 1,312, which is 1.31 us at 1.0 GHz and 1.75 us at 750 MHz. With no head
+held back and none that can be staged at t0, ``drained`` rises 16 to 23 cycles after t0. Cells can
+stay in the buffer through a switch.
+
+Release 1.0 counted 16 cycles of quiet links alone, whatever the staging and from before hold was
+set, so its ``drained`` could rise while a discarded cell was still to be staged under hold. Its
+credit then left up to 1,288 cycles after the links fell quiet, and the sequences of
+``doc/integration.rst`` wait for it in a fabric that holds 1.0 elements.
 
 A write to ``SWITCH`` is accepted only while hold and drained are both 1. An accepted write
 latches the target rate in the clock mux, and ``STATUS.switch_pending`` is 1 until the mux reports

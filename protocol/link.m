@@ -3,11 +3,15 @@
 const
   CELLS: 3;
   DEPTH: 2;
-  DEFAULT_LIMIT: 2;
+  DEFAULT_LIMIT: 3;
+  QUEUE_DEPTH: 1;
 
   -- set false to see the hazards these rules close
   DRAINED_NEEDS_CREDITS_RETURNED: true;
   RESYNC_AFTER_CONFIGURATION: true;
+
+  -- false is the drained rule of release 1.0
+  DRAINED_NEEDS_STAGING_STILL: true;
 
 type
   rate_t: 0..1;
@@ -16,8 +20,10 @@ type
   count_t: 0..DEFAULT_LIMIT;
   depth_t: 0..DEPTH;
 
+  -- a bad cell has no number and never reaches D
   cell_t: record
     seq: seq_t;
+    bad: boolean;
     rate: rate_t;
     cut: boolean;
   end;
@@ -30,6 +36,21 @@ type
   credit_link_t: record
     count: depth_t;
     rate: array [0..DEPTH-1] of rate_t;
+  end;
+
+  descriptor_t: record
+    seq: seq_t;
+    bad: boolean;
+  end;
+
+  fifo_t: record
+    count: count_t;
+    entry: array [0..DEFAULT_LIMIT-1] of descriptor_t;
+  end;
+
+  queue_t: record
+    count: 0..QUEUE_DEPTH;
+    entry: array [0..QUEUE_DEPTH-1] of seq_t;
   end;
 
   core_t: enum { RUNNING, IN_RESET, WAIT_MARKER };
@@ -45,6 +66,7 @@ var
 
   -- upstream element U, one egress port
   u_next: next_t;
+  u_bad_left: 0..1;
   u_credits: count_t;
   u_hold: boolean;
   u_rate: rate_t;
@@ -60,8 +82,8 @@ var
   e_switching: boolean;
   e_limit: count_t;
   e_downstream_limit: count_t;
-  e_held: count_t;
-  e_buffer: array [0..DEFAULT_LIMIT-1] of seq_t;
+  e_fifo: fifo_t;
+  e_queue: queue_t;
   e_upstream: count_t;
   e_downstream: count_t;
 
@@ -91,6 +113,17 @@ procedure push_cell(var link: cell_link_t; seq: seq_t; rate: rate_t);
 begin
   assert link.count < DEPTH "cell link overflow";
   link.entry[link.count].seq := seq;
+  link.entry[link.count].bad := false;
+  link.entry[link.count].rate := rate;
+  link.entry[link.count].cut := false;
+  link.count := link.count + 1;
+end;
+
+procedure push_bad_cell(var link: cell_link_t; rate: rate_t);
+begin
+  assert link.count < DEPTH "cell link overflow";
+  undefine link.entry[link.count].seq;
+  link.entry[link.count].bad := true;
   link.entry[link.count].rate := rate;
   link.entry[link.count].cut := false;
   link.count := link.count + 1;
@@ -125,11 +158,55 @@ begin
   undefine link.rate[link.count];
 end;
 
+-- descriptor FIFO and output queue of E
+
+procedure pop_descriptor();
+begin
+  for i: 0..DEFAULT_LIMIT-2 do
+    if i + 1 < e_fifo.count then
+      e_fifo.entry[i] := e_fifo.entry[i + 1];
+    end;
+  end;
+  e_fifo.count := e_fifo.count - 1;
+  undefine e_fifo.entry[e_fifo.count];
+end;
+
+procedure pop_queue();
+begin
+  for i: 0..QUEUE_DEPTH-1 do
+    if i + 1 < e_queue.count then
+      e_queue.entry[i] := e_queue.entry[i + 1];
+    end;
+  end;
+  e_queue.count := e_queue.count - 1;
+  undefine e_queue.entry[e_queue.count];
+end;
+
+procedure clear_e_cells();
+begin
+  e_fifo.count := 0;
+  undefine e_fifo.entry;
+  e_queue.count := 0;
+  undefine e_queue.entry;
+end;
+
+-- a slot is held from acceptance to the select, or to the staging of a bad cell
+function e_held(): count_t;
+begin
+  return e_fifo.count + e_queue.count;
+end;
+
+-- a bad head is always staged, a good one needs room in the queue
+function e_can_stage(): boolean;
+begin
+  return e_fifo.count > 0 & (e_fifo.entry[0].bad | e_queue.count < QUEUE_DEPTH);
+end;
+
 -- status seen by software
 
 function e_owes_credit(): boolean;
 begin
-  return e_core = RUNNING & e_held + e_upstream < e_limit;
+  return e_core = RUNNING & e_held() + e_upstream < e_limit;
 end;
 
 function d_owes_credit(): boolean;
@@ -146,7 +223,8 @@ end;
 function e_drained(): boolean;
 begin
   return e_hold & e_core = RUNNING & u_to_e.count = 0 & d_to_e.count = 0
-         & (!DRAINED_NEEDS_CREDITS_RETURNED | !e_owes_credit());
+         & (!DRAINED_NEEDS_CREDITS_RETURNED | !e_owes_credit())
+         & (!DRAINED_NEEDS_STAGING_STILL | !e_can_stage());
 end;
 
 -- a pulse that D sent lands within the 16 quiet cycles, long before the next register access
@@ -174,6 +252,7 @@ ruleset limit: 1..DEFAULT_LIMIT do
     configured_limit := limit;
 
     u_next := 0;
+    u_bad_left := 1;
     u_credits := limit;
     u_hold := false;
     u_rate := 0;
@@ -189,8 +268,7 @@ ruleset limit: 1..DEFAULT_LIMIT do
     e_switching := false;
     e_limit := limit;
     e_downstream_limit := limit;
-    e_held := 0;
-    undefine e_buffer;
+    clear_e_cells();
     e_upstream := limit;
     e_downstream := limit;
     e_to_d.count := 0;
@@ -223,6 +301,15 @@ rule "U sends a cell"
 begin
   push_cell(u_to_e, u_next, u_rate);
   u_next := u_next + 1;
+  u_credits := u_credits - 1;
+end;
+
+rule "U sends a bad cell"
+  !u_hold & !u_switching & u_bad_left > 0 & u_credits >= 1 & u_to_e.count < DEPTH
+==>
+begin
+  push_bad_cell(u_to_e, u_rate);
+  u_bad_left := 0;
   u_credits := u_credits - 1;
 end;
 
@@ -265,28 +352,37 @@ begin
     if e_upstream = 0 then
       error "credit violation at E";
     end;
-    assert e_held < e_limit "slot overrun at E";
-    e_buffer[e_held] := u_to_e.entry[0].seq;
-    e_held := e_held + 1;
+    assert e_held() < e_limit "slot overrun at E";
+    e_fifo.entry[e_fifo.count].bad := u_to_e.entry[0].bad;
+    if !u_to_e.entry[0].bad then
+      e_fifo.entry[e_fifo.count].seq := u_to_e.entry[0].seq;
+    end;
+    e_fifo.count := e_fifo.count + 1;
     e_upstream := e_upstream - 1;
-  else
+  elsif !u_to_e.entry[0].bad then
     lost_below := u_to_e.entry[0].seq + 1;
   end;
   pop_cell(u_to_e);
 end;
 
-rule "E sends a cell"
-  e_core = RUNNING & !e_switching & !e_hold & e_held > 0 & e_downstream > 0 & e_to_d.count < DEPTH
+-- staging goes on under hold
+rule "E stages its FIFO head"
+  e_core = RUNNING & !e_switching & e_can_stage()
 ==>
 begin
-  push_cell(e_to_d, e_buffer[0], e_rate);
-  for i: 0..DEFAULT_LIMIT-2 do
-    if i + 1 < e_held then
-      e_buffer[i] := e_buffer[i + 1];
-    end;
+  if !e_fifo.entry[0].bad then
+    e_queue.entry[e_queue.count] := e_fifo.entry[0].seq;
+    e_queue.count := e_queue.count + 1;
   end;
-  e_held := e_held - 1;
-  undefine e_buffer[e_held];
+  pop_descriptor();
+end;
+
+rule "E sends a cell"
+  e_core = RUNNING & !e_switching & !e_hold & e_queue.count > 0 & e_downstream > 0 & e_to_d.count < DEPTH
+==>
+begin
+  push_cell(e_to_d, e_queue.entry[0], e_rate);
+  pop_queue();
   e_downstream := e_downstream - 1;
 end;
 
@@ -458,8 +554,7 @@ ruleset cut: boolean do
     e_hold := false;
     e_limit := DEFAULT_LIMIT;
     e_downstream_limit := DEFAULT_LIMIT;
-    e_held := 0;
-    undefine e_buffer;
+    clear_e_cells();
     e_upstream := 0;
     e_downstream := 0;
     if cut then
@@ -519,7 +614,7 @@ end;
 
 rule "software sees every credit returned and clears hold"
   software = RESET_WAIT_CREDITS
-  & e_held + e_upstream = e_limit & d_held + d_upstream = configured_limit
+  & e_held() + e_upstream = e_limit & d_held + d_upstream = configured_limit
   & e_to_u.count = 0 & d_to_e.count = 0
 ==>
 begin
@@ -532,7 +627,7 @@ end;
 
 -- every cell delivered or lost in the reset, every credit back
 rule "run complete"
-  software = IDLE & u_next = CELLS & d_held = 0 & e_held = 0
+  software = IDLE & u_next = CELLS & u_bad_left = 0 & d_held = 0 & e_held() = 0
   & u_to_e.count = 0 & e_to_d.count = 0 & e_to_u.count = 0 & d_to_e.count = 0
   & (d_expected = CELLS | lost_below = CELLS)
   & u_credits = configured_limit & e_downstream = configured_limit
@@ -542,7 +637,7 @@ begin
 end;
 
 invariant "slots at E cover the credits of U"
-  e_core != RUNNING | after_reset | u_credits + e_to_u.count + u_to_e.count + e_held <= e_limit;
+  e_core != RUNNING | after_reset | u_credits + e_to_u.count + u_to_e.count + e_held() <= e_limit;
 
 invariant "slots at D cover the credits of E"
   after_reset | e_downstream + d_to_e.count + e_to_d.count + d_held <= configured_limit;
