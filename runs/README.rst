@@ -6,11 +6,13 @@ the working tree it read) or its commit. Slack is at the slow corner with 5% der
 uncertainty. Before the clock tree the clocks are ideal and wires are estimated, so hold is not judged and
 there is no overflow or DRC figure yet. Area is the standard-cell area after the stage, macros excluded, except in the
 rows of ``make signoff``, which give sign-off's ``cell_area_um2`` figure of that layout. Their slack is sign-off's, over
-every mode and corner; the other rows give the flow's own extracted reports.
+every mode and corner; the other rows give the flow's own extracted reports. Overflow is the global router's count
+of overflowing edges. DRC is the detailed router's violation count after its last pass, and in the rows of ``make
+signoff`` also the sign-off deck's markers, of which only those in rules that stock blocks break too were found.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 14 14 12 12 10 9 9 10
+   :widths: 9 13 13 11 10 10 9 8 9 8
 
    * - Run
      - Design
@@ -20,6 +22,7 @@ every mode and corner; the other rows give the flow's own extracted reports.
      - Reduced WNS (ps)
      - Hold
      - Overflow
+     - DRC
      - Area (um2)
    * - 05:46
      - RTL 05:43, QUEUE_DEPTH 16
@@ -28,6 +31,7 @@ every mode and corner; the other rows give the flow's own extracted reports.
      - -28.6
      - +146
      - not judged
+     - n/a
      - n/a
      - not recorded
    * - 06:18
@@ -38,6 +42,7 @@ every mode and corner; the other rows give the flow's own extracted reports.
      - +186
      - not judged
      - n/a
+     - n/a
      - not recorded
    * - 06:20
      - RTL 06:18
@@ -46,6 +51,7 @@ every mode and corner; the other rows give the flow's own extracted reports.
      - 0
      - +270
      - not judged
+     - n/a
      - n/a
      - not recorded
    * - 06:38
@@ -56,6 +62,7 @@ every mode and corner; the other rows give the flow's own extracted reports.
      - +327
      - not judged
      - n/a
+     - n/a
      - not recorded
    * - 06:40
      - RTL 06:36
@@ -65,6 +72,7 @@ every mode and corner; the other rows give the flow's own extracted reports.
      - not recorded
      - not judged
      - 0
+     - n/a
      - not recorded
    * - 06:50
      - RTL 06:48
@@ -73,6 +81,7 @@ every mode and corner; the other rows give the flow's own extracted reports.
      - 0
      - +278
      - not judged
+     - n/a
      - n/a
      - not recorded
    * - 07:07
@@ -83,6 +92,7 @@ every mode and corner; the other rows give the flow's own extracted reports.
      - +260
      - not judged
      - n/a
+     - n/a
      - not recorded
    * - 07:13
      - RTL 07:10, QUEUE_DEPTH 32
@@ -91,6 +101,7 @@ every mode and corner; the other rows give the flow's own extracted reports.
      - 0
      - +273
      - not judged
+     - n/a
      - n/a
      - not recorded
    * - 08:39
@@ -101,6 +112,7 @@ every mode and corner; the other rows give the flow's own extracted reports.
      - not recorded
      - not judged
      - n/a
+     - n/a
      - 11,679
    * - placement
      - commit 73eacf2, clean clone
@@ -109,6 +121,7 @@ every mode and corner; the other rows give the flow's own extracted reports.
      - 0
      - +245.2
      - not judged
+     - n/a
      - n/a
      - 11,679
    * - global route
@@ -119,6 +132,7 @@ every mode and corner; the other rows give the flow's own extracted reports.
      - +233.5
      - +17.2 ps at FF
      - 6 edges
+     - n/a
      - not recorded
    * - 11:22
      - commit 7cb8178, row gap 10.8 um
@@ -128,6 +142,7 @@ every mode and corner; the other rows give the flow's own extracted reports.
      - +310.2
      - +19.9 ps at FF
      - 1 edge
+     - n/a
      - not recorded
    * - 11:27
      - same, pins on M5 tracks
@@ -136,7 +151,8 @@ every mode and corner; the other rows give the flow's own extracted reports.
      - not timed
      - not timed
      - not timed
-     - 1,426 DRC
+     - not recorded
+     - 1,426 (router)
      - not recorded
    * - 11:36
      - same, bank straps centred
@@ -145,7 +161,8 @@ every mode and corner; the other rows give the flow's own extracted reports.
      - not timed
      - not timed
      - not timed
-     - 1,478 DRC
+     - not recorded
+     - 1,478 (router)
      - not recorded
    * - 11:44
      - commit a6edc74 RTL, unflipped banks 16 nm east
@@ -154,7 +171,8 @@ every mode and corner; the other rows give the flow's own extracted reports.
      - 0
      - +286.8
      - +17.1 ps at FF
-     - 1 edge, 0 DRC
+     - 1 edge
+     - 0 (router)
      - 14,412
    * - 12:44
      - commit 432efc2, bank straps centred, M5 at 2.7 um
@@ -163,7 +181,8 @@ every mode and corner; the other rows give the flow's own extracted reports.
      - 0
      - +285.7
      - +17.7 ps at FF
-     - 0 DRC
+     - not recorded
+     - 0 (router)
      - not recorded
    * - 13:11
      - M7 and M8 at 5.4 um
@@ -172,7 +191,8 @@ every mode and corner; the other rows give the flow's own extracted reports.
      - 0
      - +292.7
      - +16.1 ps at FF
-     - 0 DRC
+     - not recorded
+     - 0 (router)
      - 12,052
    * - make signoff
      - commit 6b0a31c, clean clone
@@ -181,7 +201,8 @@ every mode and corner; the other rows give the flow's own extracted reports.
      - 0
      - +364.3
      - +15.9 ps at FF
-     - 0 DRC
+     - not recorded
+     - 0 (router); sign-off deck: 64,329 markers in stock rules only
      - 12,052
    * - 16:45
      - commit 1f3e2ee, register file views at SS and FF, ECO stage
@@ -190,7 +211,8 @@ every mode and corner; the other rows give the flow's own extracted reports.
      - 0
      - +278.8
      - +18.2 ps at FF
-     - 0 DRC
+     - not recorded
+     - 0 (router)
      - 14,413
    * - 17:05
      - same layout, sign-off slack, sdc, electrical and constrained alone
@@ -200,6 +222,7 @@ every mode and corner; the other rows give the flow's own extracted reports.
      - not read
      - +18.1 ps
      - n/a
+     - n/a
      - not recorded
    * - 19:20
      - port clock gates on the root net (clock scripts of the working tree that became commit 5460fc4), from the placement of 1f3e2ee
@@ -208,7 +231,8 @@ every mode and corner; the other rows give the flow's own extracted reports.
      - 0
      - +249.4
      - +18.0 ps at FF
-     - 0 DRC
+     - not recorded
+     - 0 (router)
      - not recorded
    * - make signoff
      - commit 549d20e, clean clone
@@ -217,7 +241,8 @@ every mode and corner; the other rows give the flow's own extracted reports.
      - 0
      - +314.4
      - +16.6 ps at FF
-     - 0 DRC
+     - not recorded
+     - 0 (router); sign-off deck: 65,265 markers in stock rules only
      - 12,183
    * - 23:20
      - RTL of commit a3d3301 (owed-slot fix), working tree
@@ -226,7 +251,8 @@ every mode and corner; the other rows give the flow's own extracted reports.
      - 0
      - +188.3
      - +18.1 ps at FF
-     - 0 DRC
+     - not recorded
+     - 0 (router)
      - not recorded
    * - make signoff
      - commit a3d3301, clean clone, ``--release``
@@ -235,11 +261,11 @@ every mode and corner; the other rows give the flow's own extracted reports.
      - 0
      - +330.8
      - +17.6 ps at FF
-     - 0 DRC
+     - not recorded
+     - 0 (router); sign-off deck: 62,648 markers in stock rules only
      - 12,213
 
-From detailed routing on, the overflow column also gives the router's violation count. Records of the
-runs that decided something:
+Records of the runs that decided something:
 
 - ``synthesis-queue-depth.rst``: the size at queue depths 32 and 16, and the choice of 16
 - ``placement-staging-loop.rst``: the first placements and the staging loop
