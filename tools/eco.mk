@@ -1,0 +1,25 @@
+# command lines of the functional eco's equivalence runs; included from
+# scripts/eco_layout.mk
+
+# the points whose function a patch changed, listed in $(1)/points.txt, with
+# the registers that it adds in $(1)/registers.txt
+# $(1): folder, $(2): 1.0 netlist, $(3): patched netlist
+define run_netlist_changes
+mkdir -p $(1) && env EQUIV_CLOCKS="$(EQUIV_CLOCKS)" tools/eco_changes.sh $(1) $(2) $(3) > $(1)/changes.log 2>&1 \
+  || { cat $(1)/changes.log; exit 1; }
+endef
+
+# a layout database's netlist against a synthesized netlist and its RTL
+# $(1): synthesized netlist, $(2): layout database, $(3): folder, $(4): synthesis
+# stages, $(5): RTL files, $(6): include folders
+define run_netlist_equivalence
+@mkdir -p $(3)
+@env NETLIST_IN=$(1) NETLIST_OUT=$(3)/synthesized.v \
+  $(LAYOUT_TOOL) -no_init -no_splash -threads $(NUM_CORES) -exit -log $(3)/synthesized.log tools/equiv_synthesized.tcl > /dev/null
+@env INPUT_DB=$(2) NETLIST_OUT=$(3)/layout.v \
+  $(LAYOUT_TOOL) -no_init -no_splash -threads $(NUM_CORES) -exit -log $(3)/layout.log tools/equiv_netlist.tcl > /dev/null
+@env RTL_FILES="$(5)" RTL_INCLUDE="$(6)" RTL_PARAMETERS="$(RTL_PARAMETERS)" \
+  tools/equiv.sh $(3) $(3)/synthesized.v $(3)/layout.v $(4) > $(3)/equiv.log 2>&1 \
+  || { grep Verdict $(3)/equiv.log; exit 1; }
+@grep Verdict $(3)/equiv.log
+endef
