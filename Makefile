@@ -388,5 +388,7 @@ include protocol/model.mk
 include scripts/checks.mk
 include scripts/netlist_sims.mk
 include scripts/rate_switch.mk
-include scripts/handoff.mk
 include scripts/mutants.mk
+include scripts/eco.mk
+include scripts/eco_layout.mk
+include scripts/handoff.mk

@@ -5,9 +5,11 @@ Sheki-SE design review
 The Sheki-SE plan was reviewed against the Sheki-SE requirements before design work, by working
 concrete cases through it and recomputing its budgets. The fixes are in ``doc/plan.rst``. A second
 review of the settled rules gave rows S1 to S6. A reading of the first full pass (constraints,
-floorplan and clock scripts, run records and the routed picture) gave rows C1 to C9. Tests are bench runs, named by their ``+test``
-argument. A row whose run needs the clock tree, routing or IR analysis is covered from the first
-full pass of the flow.
+floorplan and clock scripts, run records and the routed picture) gave rows C1 to C9. The change of
+release 1.1 to ``drained`` was reviewed before its RTL was written, against the requirements, the
+specification and the proposed change alone, and gave rows E1 to E8. Tests are bench runs, named by
+their ``+test`` argument, and rate-switch runs, named by their ``+direct`` argument. A row whose run
+needs the clock tree, routing or IR analysis is covered from the first full pass of the flow.
 
 .. list-table::
    :header-rows: 1
@@ -235,3 +237,66 @@ full pass of the flow.
      - The specification gives the size by unit with the reason for each difference, the picture shows
        banks, cells and pins, and the CI steps run side by side (848 s on a clean clone).
      - ``make synth-units`` (``tools/synth_units.mk``), ``.ci/run``
+   * - E1
+     - Lone reset with a downstream neighbor D in distribution mode: a cell on another input of D
+       after D reported drained changes its occupancy order, lets a blocked head on the input fed by
+       the reset element E be staged, frees the discarded cell behind it, and its credit reaches E
+       between steps 4 and 6, so E ends one credit ahead of D's count. The state needs every output
+       of D at 16 cells, which distribution mode alone cannot reach with queues of 16, so it also
+       needs a change from routing to distribution mode with cells queued.
+     - high
+     - The sequence of ``doc/integration.rst`` also holds, and waits for ``drained`` of, every other
+       element that feeds a downstream neighbor of E. The element is not changed, because a port
+       that stops staging at its first failure under hold would change the staging of every port.
+     - ``+direct=lone_reset_distribution`` passes with the sequence; its case
+       ``lone_reset_feeder`` sends one cell on another input after ``drained`` and fails on the
+       pulse to E (``make eco-rate-switch``, ``make eco-rate-switch-case``)
+   * - E2
+     - A fabric with release 1.0 elements: the 100-cycle wait after ``drained`` rests on the 54
+       cycles that one test saw, and a 1.0 element can send its late credit up to about 1,290 cycles
+       after ``drained`` by the staging rules.
+     - high
+     - The integration notes ask for 1,300 cycles after ``drained`` wherever a 1.0 element takes
+       part, in the rate switch and in the lone reset, and say that a chip built from one block holds
+       one release.
+     - The derivation in the specification; ``make eco-rate-switch-release`` shows the late credit
+       of the 1.0 RTL in every run
+   * - E3
+     - The common drain time and the tail of the bound left out the move of the reservation token
+       after the last staging: the bound is 1,312 cycles, not 1,307, and the common case 16 to 23
+       cycles.
+     - medium
+     - The specification states the token timing and derives both figures again.
+     - The ``drain_bound`` check of every rate-switch run (16 to 77 cycles measured), its case
+       ``slow_drain``, and ``make eco-staging-still``
+   * - E4
+     - ``ID`` was the same in both releases, so software could not tell which elements need the
+       1.0 wait.
+     - low
+     - ``ID`` reads 0x5345_0002 in release 1.1.
+     - ``+test=registers`` of the patched bench
+   * - E5
+     - Credits after hold clears reach running clocks only if hold is cleared at the end of the
+       sequences, and the port lets hold clear while a switch is pending.
+     - low
+     - The rate-switch sequence forbids clearing hold while any element reports
+       ``switch_pending``.
+     - None beyond the sequence; the rate-switch test clears hold only after the new rate is active
+   * - E6
+     - The specification did not state when a waiting flag changes, when the token moves, or when
+       its reservation takes effect, on which the safety argument rests.
+     - low
+     - Section Reservation token states them.
+     - ``make eco-staging-still`` (proof on the scheduler), ``+direct=full_queue``
+   * - E7
+     - Whether a discarded head needs room or can wait or hold the token was not stated.
+     - low
+     - A discarded head is freed at its staging phase whatever the queues, and never waits.
+     - ``+test=headers``, ``+direct=discard_behind``
+   * - E8
+     - What happens to the descriptor of a withdrawn owing cell, and to a slot granted at the edge of
+       the withdrawal, was not stated; one reading held a head back for ever.
+     - low
+     - Section Framing and the interface's table of requests that meet state that the descriptor
+       leaves the FIFO at the cut and the granted slot stays with the port.
+     - ``make owed-slot`` (trials that end the ``credits`` run)

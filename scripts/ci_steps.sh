@@ -55,10 +55,16 @@ start signoff_ci make signoff-ci CI_JOBS=$function_jobs
 start floorplan_case make check-floorplan-case
 start place make ci-place NUM_CORES=$layout_threads
 
-# on the global placement
+# on the global placement; the function checks of the patched design of release 1.1 follow those of
+# 1.0 on the same share of the cores
 ended=""
+eco_started=0
 while [ "$ended" != place ]; do
   finish
+  if [ "$ended" = signoff_ci ]; then
+    start signoff_ci_eco make signoff-ci-eco CI_JOBS=$function_jobs
+    eco_started=1
+  fi
 done
 start signoff_early make signoff-early CI_JOBS=$early_jobs
 
@@ -68,6 +74,10 @@ start floorplan make check-floorplan
 
 while [ ${#step_names[@]} -gt 0 ]; do
   finish
+  if [ "$ended" = signoff_ci ] && [ "$eco_started" -eq 0 ]; then
+    start signoff_ci_eco make signoff-ci-eco CI_JOBS=$function_jobs
+    eco_started=1
+  fi
 done
 
 echo "ci took $SECONDS s"

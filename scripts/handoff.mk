@@ -1,6 +1,11 @@
-# hand-off views for the chip, from the final layout. Each mode and corner has
-# a layout session of its own, which writes that Liberty view; the slow
-# sessions also write their mode's constraints, and full at slow the abstract
+# hand-off views for the chip, from the layout of the release: that of the eco
+# for release 1.1 (HANDOFF_LAYOUT_DIR=$(FINAL_DIR) gives those of 1.0). Each mode
+# and corner has a layout session of its own, which writes that Liberty view;
+# the slow sessions also write their mode's constraints, and full at slow the
+# abstract
+HANDOFF_LAYOUT_DIR ?= $(ECO_FINAL_DIR)
+HANDOFF_DB = $(HANDOFF_LAYOUT_DIR)/$(DESIGN_NAME).odb
+HANDOFF_LAYOUT_GDS = $(HANDOFF_LAYOUT_DIR)/$(DESIGN_NAME).gds
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_MODES = full reduced shift
 HANDOFF_CORNERS = slow fast
@@ -24,13 +29,13 @@ handoff: $(HANDOFF_DIR)/manifest.csv
 	@cut -d , -f 1 $< | tail -n +2
 
 # the sessions read the block's own constraints, not the chip's mux file
-$(HANDOFF_STAMPS): $(HANDOFF_DIR)/$(DESIGN_NAME)_%.sha: $(FINAL_DB) $(MACRO_VIEWS) FORCE
-	$(call stamp,$(FINAL_DB) $(FINAL_DIR)/$(DESIGN_NAME).spef $(MACRO_VIEWS) $(filter-out $(MUX_SDC),$(SDC_INPUTS)) \
+$(HANDOFF_STAMPS): $(HANDOFF_DIR)/$(DESIGN_NAME)_%.sha: $(HANDOFF_DB) $(MACRO_VIEWS) FORCE
+	$(call stamp,$(HANDOFF_DB) $(HANDOFF_LAYOUT_DIR)/$(DESIGN_NAME).spef $(MACRO_VIEWS) $(filter-out $(MUX_SDC),$(SDC_INPUTS)) \
 	  flow/corners.tcl flow/handoff.tcl,$(call settings,$(CORNER_SETTINGS)) $*)
 
 $(HANDOFF_LIBS): $(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(HANDOFF_DIR)/$(DESIGN_NAME)_%.sha
 	@echo "hand-off session: $*"
-	@env -u SE_SCAN_ENABLE_FREE INPUT_DB=$(FINAL_DB) SPEF_FILE=$(FINAL_DIR)/$(DESIGN_NAME).spef SDC_FILE=$(SDC_FILE) \
+	@env -u SE_SCAN_ENABLE_FREE INPUT_DB=$(HANDOFF_DB) SPEF_FILE=$(HANDOFF_LAYOUT_DIR)/$(DESIGN_NAME).spef SDC_FILE=$(SDC_FILE) \
 	  SE_MODE=$(firstword $(subst _, ,$*)) TIMING_CORNER=$(lastword $(subst _, ,$*)) VIEW_DIR=$(HANDOFF_DIR) \
 	  $(call run_layout,flow/handoff.tcl,$(HANDOFF_DIR)/$*.log)
 
@@ -41,15 +46,15 @@ $(HANDOFF_LEF): $(HANDOFF_DIR)/$(DESIGN_NAME)_full_slow.lib
 	@test -f $@ || { echo "hand-off: the session full_slow wrote no $@"; exit 1; }
 
 # the kit has one extraction rule set, so every corner gets the one extraction
-$(HANDOFF_SPEFS): $(FINAL_DB)
+$(HANDOFF_SPEFS): $(HANDOFF_DB)
 	@mkdir -p $(@D)
-	@cp $(FINAL_DIR)/$(DESIGN_NAME).spef $@
+	@cp $(HANDOFF_LAYOUT_DIR)/$(DESIGN_NAME).spef $@
 
-$(HANDOFF_NETLIST): $(FINAL_DB)
+$(HANDOFF_NETLIST): $(HANDOFF_DB)
 	@mkdir -p $(@D)
-	@cp $(FINAL_DIR)/$(DESIGN_NAME).v $@
+	@cp $(HANDOFF_LAYOUT_DIR)/$(DESIGN_NAME).v $@
 
-$(HANDOFF_GDS): $(FINAL_GDS)
+$(HANDOFF_GDS): $(HANDOFF_LAYOUT_GDS)
 	@mkdir -p $(@D)
 	@cp $< $@
 
@@ -58,7 +63,7 @@ $(HANDOFF_MUX_SDC): $(MUX_SDC)
 	@cp $< $@
 
 $(HANDOFF_DIR)/manifest.csv: $(HANDOFF_VIEWS) scripts/handoff_manifest.py
-	@python3 scripts/handoff_manifest.py $(HANDOFF_DIR) $(FINAL_DIR) $(DESIGN_NAME) > $@.new && mv -f $@.new $@
+	@python3 scripts/handoff_manifest.py $(HANDOFF_DIR) $(HANDOFF_LAYOUT_DIR) $(DESIGN_NAME) > $@.new && mv -f $@.new $@
 
 # the views against the final layout: each Liberty view against the final
 # netlist and its parasitics under the same port conditions, timed by the
@@ -98,7 +103,7 @@ $(VIEW_CHECK_DIR)/view_%.txt: $(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib $(VIEW_CHECK_D
 	@$(call view_figures,$*,$<,$@)
 
 check-views: $(foreach run,$(VIEW_CHECK_RUNS),$(VIEW_CHECK_DIR)/netlist_$(run).txt $(VIEW_CHECK_DIR)/view_$(run).txt) \
-  $(HANDOFF_LEF) $(FINAL_DB)
+  $(HANDOFF_LEF) $(HANDOFF_DB)
 	@status=0; \
 	  for run in $(VIEW_CHECK_RUNS); do \
 	    python3 scripts/check_views.py timing $$run $(VIEW_CHECK_DIR)/netlist_$$run.txt $(VIEW_CHECK_DIR)/view_$$run.txt \
@@ -106,7 +111,7 @@ check-views: $(foreach run,$(VIEW_CHECK_RUNS),$(VIEW_CHECK_DIR)/netlist_$(run).t
 	    grep -v "^FAIL" $(VIEW_CHECK_DIR)/check_$$run.log; \
 	    grep -m5 "^FAIL" $(VIEW_CHECK_DIR)/check_$$run.log; \
 	  done; \
-	  python3 scripts/check_views.py layout $(HANDOFF_LEF) $(FINAL_DIR)/$(DESIGN_NAME).def \
+	  python3 scripts/check_views.py layout $(HANDOFF_LEF) $(HANDOFF_LAYOUT_DIR)/$(DESIGN_NAME).def \
 	    > $(VIEW_CHECK_DIR)/check_layout.log 2>&1 || status=1; \
 	  cat $(VIEW_CHECK_DIR)/check_layout.log; \
 	  exit $$status
@@ -125,7 +130,7 @@ endef
 # one arc moved in a Liberty view and one pin moved in the abstract, each of
 # which the check must reject for that arc or pin alone
 check-views-case: $(VIEW_CHECK_DIR)/netlist_$(VIEW_CASE_RUN).txt $(VIEW_CHECK_DIR)/wrapper.v \
-  $(HANDOFF_DIR)/$(DESIGN_NAME)_$(VIEW_CASE_RUN).lib $(HANDOFF_LEF) $(FINAL_DB)
+  $(HANDOFF_DIR)/$(DESIGN_NAME)_$(VIEW_CASE_RUN).lib $(HANDOFF_LEF) $(HANDOFF_DB)
 	@mkdir -p $(VIEW_CHECK_DIR)/case
 	@python3 scripts/bad_view.py $(VIEW_ARC_CASE).rule $(HANDOFF_DIR)/$(DESIGN_NAME)_$(VIEW_CASE_RUN).lib $(VIEW_CASE_LIB)
 	@$(call view_figures,$(VIEW_CASE_RUN),$(VIEW_CASE_LIB),$(VIEW_CHECK_DIR)/case/view_$(VIEW_CASE_RUN).txt)
@@ -133,7 +138,7 @@ check-views-case: $(VIEW_CHECK_DIR)/netlist_$(VIEW_CASE_RUN).txt $(VIEW_CHECK_DI
 	  $(VIEW_CHECK_DIR)/case/view_$(VIEW_CASE_RUN).txt > $(VIEW_CHECK_DIR)/case/arc.log 2>&1; \
 	  $(call view_case_verdict,$(VIEW_ARC_CASE),$(VIEW_CHECK_DIR)/case/arc.log)
 	@python3 scripts/bad_view.py $(VIEW_PIN_CASE).rule $(HANDOFF_LEF) $(VIEW_CHECK_DIR)/case/$(DESIGN_NAME).lef
-	@python3 scripts/check_views.py layout $(VIEW_CHECK_DIR)/case/$(DESIGN_NAME).lef $(FINAL_DIR)/$(DESIGN_NAME).def \
+	@python3 scripts/check_views.py layout $(VIEW_CHECK_DIR)/case/$(DESIGN_NAME).lef $(HANDOFF_LAYOUT_DIR)/$(DESIGN_NAME).def \
 	  > $(VIEW_CHECK_DIR)/case/pin.log 2>&1; \
 	  $(call view_case_verdict,$(VIEW_PIN_CASE),$(VIEW_CHECK_DIR)/case/pin.log)
 
