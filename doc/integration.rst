@@ -393,9 +393,11 @@ must treat as a black box.
 Hand-off views
 ==============
 
-``make handoff`` writes the views into ``build/handoff`` from the final layout, each Liberty view
-in a layout session of its own, and a manifest (``manifest.csv``) that names each file, what it
-is, the run and stage stamp that made it, the commit of the checkout and the file's SHA-256.
+``make handoff`` writes the views into ``build/handoff`` from the final layout of release 1.1, the
+layout of the functional ECO on the 1.0 layout (``HANDOFF_LAYOUT_DIR=build/final`` gives those of
+1.0), each Liberty view in a layout session of its own, and a manifest (``manifest.csv``) that names
+each file, what it is, the run and stage stamp that made it, the commit of the checkout and the
+file's SHA-256.
 
 .. list-table::
    :header-rows: 1

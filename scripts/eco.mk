@@ -19,14 +19,18 @@ ECO_COPIED = $(shell find . $(foreach name,$(ECO_LEFT_OUT),-path ./$(name) -prun
 $(ECO_DIR)/src.sha: FORCE
 	$(call stamp,$(ECO_COPIED),)
 
+# the copy is made apart and then synchronized by content, so that a file whose content stays the
+# same is never rewritten under a run that reads it
 $(ECO_SRC)/patched: $(ECO_DIR)/src.sha
-	@rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	@tar -cf - $(ECO_COPIED) | tar -xf - -C $(ECO_SRC)
+	@rm -rf $(ECO_DIR)/src.new
+	@mkdir -p $(ECO_DIR)/src.new $(ECO_SRC)
+	@tar -cf - $(ECO_COPIED) | tar -xf - -C $(ECO_DIR)/src.new
 	@for patch in $(ECO_PATCHES); do \
-	  patch -p1 -s -d $(ECO_SRC) < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	  patch -p1 -s -d $(ECO_DIR)/src.new < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
 	  echo "eco: applied $$patch"; \
 	done
+	@rsync -a --checksum --delete --exclude=/patched $(ECO_DIR)/src.new/ $(ECO_SRC)/
+	@rm -rf $(ECO_DIR)/src.new
 	@touch $@
 
 # the design as sign-off reads it, with the patched files in place of the committed ones
@@ -64,3 +68,23 @@ eco-mutant-cases: eco-src
 
 eco-grant-bound: eco-src
 	@$(ECO_MAKE) grant-bound
+
+# the scheduler of the patch alone: once staging_active has been low for 16 cycles of hold, no head is staged
+# or discarded while hold stays set. Proved with queues of 16, checked from reset with queues of 4 so that
+# they fill within the depth, shown false for a window of 5 cycles, and reached with ports waiting behind a
+# reservation
+STAGING_STILL_DIR = $(ECO_DIR)/staging_still
+STAGING_STILL_RTL = se_pkg.sv se_output_scheduler.sv se_staging_lane.sv se_occupancy_rank.sv se_pointer_queue.sv
+
+.PHONY: eco-staging-still
+
+eco-staging-still: eco-src
+	@rm -rf $(STAGING_STILL_DIR) && mkdir -p $(STAGING_STILL_DIR)
+	@cp $(addprefix $(ECO_SRC)/rtl/,$(STAGING_STILL_RTL)) $(MUTANT_CASE_DIR)/staging_still_check.sv \
+	  $(MUTANT_CASE_DIR)/staging_still.sby $(STAGING_STILL_DIR)/
+	@for entry in still:PASS from_reset:PASS too_short:FAIL reached:PASS; do \
+	  task=$${entry%%:*}; want=$${entry##*:}; start=$$(date +%s); \
+	  verdict=$$($(call formal_task,$(STAGING_STILL_DIR),staging_still.sby,$$task)); \
+	  echo "staging still: $$task $$verdict in $$(( $$(date +%s) - start )) s"; \
+	  [ "$$verdict" = "$$want" ] || { echo "staging still: $$task should give $$want ($(STAGING_STILL_DIR)/$$task.log)"; exit 1; }; \
+	done

@@ -22,10 +22,11 @@ ECO_FILL_DB = $(ECO_FILL_DIR)/$(DESIGN_NAME).odb
 ECO_FINAL_DB = $(ECO_FINAL_DIR)/$(DESIGN_NAME).odb
 ECO_GDS = $(ECO_FINAL_DIR)/$(DESIGN_NAME).gds
 ECO_PICTURE = $(ECO_FINAL_DIR)/$(DESIGN_NAME).png
+ECO_WIRES_PICTURE = $(ECO_FINAL_DIR)/$(DESIGN_NAME)_m6_m7.png
 ECO_RECORD = $(ECO_EDIT_DIR)/scan_chains.csv
 
 .PHONY: eco-changes eco-edit eco-final eco-gds eco-timing eco-picture eco-equiv eco-scan-shift eco-four-state \
-  eco-scan-shift-swap-case eco-four-state-case \
+  eco-scan-shift-swap-case eco-four-state-case eco-wires-picture \
   eco-clock-tree eco-floorplan
 
 eco-changes: $(ECO_CONES)
@@ -33,6 +34,7 @@ eco-edit: $(ECO_EDIT_DB)
 eco-final: $(ECO_FINAL_DB) eco-timing eco-gds eco-picture
 eco-gds: $(ECO_GDS)
 eco-picture: $(ECO_PICTURE)
+eco-wires-picture: $(ECO_WIRES_PICTURE)
 
 define need_start
 @for file in $(1); do test -f $$file || { echo "eco: no $$file; the 1.0 build must be complete"; exit 1; }; done
@@ -152,6 +154,15 @@ $(ECO_PICTURE): $(ECO_FINAL_DIR)/picture.sha
 	@env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FINAL_DIR)/$(DESIGN_NAME).def PICTURE_PNG=$@ \
 	  PICTURE_LAYERS="" PICTURE_WIDTH=640 \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/picture.tcl > $(ECO_FINAL_DIR)/picture.log 2>&1
+
+# m6 and m7 alone, as the 1.0 picture of the wires
+$(ECO_FINAL_DIR)/wires_picture.sha: $(ECO_FINAL_DB) FORCE
+	$(call stamp,$(ECO_FINAL_DIR)/$(DESIGN_NAME).def flow/picture.tcl,$(call settings,FINAL_WIRES_LAYERS))
+
+$(ECO_WIRES_PICTURE): $(ECO_FINAL_DIR)/wires_picture.sha
+	@env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FINAL_DIR)/$(DESIGN_NAME).def PICTURE_PNG=$@ \
+	  PICTURE_LAYERS="$(FINAL_WIRES_LAYERS)" PICTURE_WIDTH=640 \
+	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/picture.tcl > $(ECO_FINAL_DIR)/wires_picture.log 2>&1
 
 # the eco netlist against the patched synthesis and the patched RTL
 eco-equiv: $(ECO_FINAL_DB)
