@@ -312,7 +312,8 @@ section Hold, drain and the rate switch).
 
 A release 1.0 element reports ``drained`` while a discarded cell may still be staged under hold.
 Its credit leaves when that cell is freed, which the staging rules bound at 1,288 cycles after the
-links fall quiet and so at 1,272 cycles after ``drained`` rose. The wait of step 2 covers it. The
+links fall quiet, and the pulse follows within three cycles, so within 1,275 cycles after ``drained``
+rose. The wait of 1,300 cycles in step 2 covers it. The
 rate-switch test of release 1.0 saw such a credit up to 54 cycles after ``drained`` rose, and used
 a wait of 100 cycles, which covers that test but is not a bound. A chip built from one hardened
 block holds one release, and then only a 1.0 block needs the wait.

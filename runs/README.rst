@@ -264,6 +264,17 @@ signoff`` also the sign-off deck's markers, of which only those in rules that st
      - not recorded
      - 0 (router); sign-off deck: 62,648 markers in stock rules only
      - 12,213
+   * - 07:35
+     - release 1.1: the patches of ``eco/`` on the 1.0 layout of commit a3d3301 (working tree of commit
+       6038bb7)
+     - functional ECO (extracted, after its repair)
+     - +42.76
+     - 0
+     - +186.8
+     - +18.05 ps at FF
+     - n/a (incremental route)
+     - 0 (router)
+     - 12,218.9
 
 Records of the runs that decided something:
 
@@ -289,6 +300,8 @@ Records of the runs that decided something:
 - ``signoff-release.rst``: ``make signoff`` and the release run on a clean clone of the closure
 - ``release-1.0.rst``: ``make signoff`` with the release bars on a clean clone of commit a3d3301, CI and the DRC draws
 - ``owed-slot-fix.rst``: the slot request during a cut and the staging of an owing cell, the two RTL faults and their trials
+- ``release-1.1.rst``: the change of ``drained`` as a functional ECO on the 1.0 layout, its tests and proof, and its
+  sign-off
 
 ``signoff.csv`` holds the main figures of the last whole run, written by the sign-off command itself
 (``make signoff SIGNOFF_FLAGS=--record``); its record check compares later runs with it.

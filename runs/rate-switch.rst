@@ -193,3 +193,80 @@ Not checked
 - Credit limits below 16, distribution mode, cells cut short and credit violations. The monitor's
   scoreboard does not model the last two.
 - The register file is the behavioral model in ``macros/``.
+
+Release 1.1
+-----------
+
+Release 1.1 runs the same test from the patched testbench of ``eco/drained-bench.patch`` on the patched
+RTL and on the final netlist of the ECO (``make eco-rate-switch``, ``make eco-rate-switch-netlist``, netlist
+SHA-256 5f1b442583c4). Step 2 has no wait after ``drained``. Every credit pulse after ``drained`` rose in a
+sequence, until hold clears, fails the check ``late_credit``, and the drain time of every hold, from the
+later of hold and the last beat or egress credit pulse to the rise of ``drained``, fails ``drain_bound``
+above 1,312 cycles. The bench's own check ``no_credit_while_drained`` also watches every drained period.
+Four direct runs follow the load runs, each from power-on with seed 1 and the bench's clk_slow:
+
+- ``discard_behind``: the late-discard switch alone,
+- ``full_queue``: inputs 5 and 7 wait behind the full queue of output 0 under hold, one as token holder,
+  each with a discarded cell behind it, while a chain of 13 cells and a discarded one stages under hold,
+- ``lone_reset``: the element as the downstream neighbor of a reset element, steps 1 to 8 of the lone
+  reset with no extra wait, with ``credit_to_reset_element`` failing on a pulse toward that element between
+  ``drained`` and ``RESYNC``,
+- ``lone_reset_distribution``: the same in distribution mode, with a blocked head and a discarded cell
+  behind it on the input from the reset element. The state needs every output at 16 cells, which is
+  reached in routing mode before the element goes to distribution mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Patched RTL
+     - ECO netlist
+     - Limit
+   * - Runs
+     - 16 load runs, 4 direct
+     - 4 load runs, 4 direct
+     -
+   * - Switches
+     - 338
+     - 86
+     - 20 a load run
+   * - Worst switch, command to ``switch_pending`` clear
+     - 5.50 slow cycles
+     - 5.44 slow cycles
+     - 16
+   * - Worst switch, command to the first edge of the new source
+     - 4.50 slow cycles
+     - 4.44 slow cycles
+     - 16
+   * - Shortest clk_core phase
+     - 500 ps
+     - 500 ps
+     - 500 ps
+   * - Drain time, worst of each run
+     - 54 to 77 cycles
+     - 54 to 74 cycles
+     - 1,312
+   * - Copies checked; lost, duplicated, reordered
+     - 82,487; 0, 0, 0
+     - 20,773; 0, 0, 0
+     - 0
+   * - Credit pulses after ``drained``
+     - 0
+     - 0
+     - 0
+
+The same patched test fails on the 1.0 RTL, which ``make eco-rate-switch-release`` requires. It ends with
+exactly the listed checks failed in each run: ``late_credit`` and ``no_credit_while_drained`` in the load
+run and in ``discard_behind`` and ``full_queue``, and ``credit_to_reset_element`` and
+``no_credit_while_drained`` in both lone-reset runs. Over the 16 load runs, the 1.0 RTL sent 82 late pulses,
+46 to 55 cycles after ``drained``, and in the direct runs they came 42 to 46 cycles after it. Three more
+damage cases join ``make rate-switch-case`` in the patched copy. ``slow_drain`` hides ``drained`` for 1,400
+cycles at switch 5 and fails ``drain_bound``. ``drained_credit`` puts a stray pulse into the bench's view of
+the credits while the element is drained and fails ``no_credit_while_drained``. ``lone_reset_feeder`` sends
+one cell on another input after ``drained`` in the distribution-mode lone reset, as the sequence allowed
+before its review, and fails ``credit_to_reset_element`` with a pulse 116 cycles after ``drained``.
+
+The drain times stay far below the bound of 1,312 cycles: no run builds long chains of stagings across
+several FIFOs that pass the token, so ``drain_bound`` is seen to fail only through ``slow_drain``. The bound
+rests on the derivation in the specification and on the proof of ``make eco-staging-still``.

@@ -17,3 +17,21 @@ sheki_se,setup_slack_ns,0.046002
 sheki_se,synth_cells,74211
 sheki_se,timed_endpoints,92513
 sheki_se,wire_length_um,540598
+sheki_se_eco1,bench_cycles,8736
+sheki_se_eco1,bench_egress_gbps,512
+sheki_se_eco1,bench_latency_cycles,18
+sheki_se_eco1,bench_window_end_ns,4728
+sheki_se_eco1,bench_window_start_ns,2728
+sheki_se_eco1,cell_area_um2,12229.8
+sheki_se_eco1,core_area_um2,23416.2
+sheki_se_eco1,die_area_um2,24768.1
+sheki_se_eco1,excepted_endpoints,434
+sheki_se_eco1,exceptions,14
+sheki_se_eco1,hold_slack_ns,0.017576
+sheki_se_eco1,max_delays_ns,1
+sheki_se_eco1,period_ns,1
+sheki_se_eco1,power_mw,101.074
+sheki_se_eco1,setup_slack_ns,0.045063
+sheki_se_eco1,synth_cells,73941
+sheki_se_eco1,timed_endpoints,92519
+sheki_se_eco1,wire_length_um,545852

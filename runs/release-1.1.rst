@@ -1,0 +1,218 @@
+Release 1.1: drained by functional ECO
+======================================
+
+Release 1.1 changes one function of release 1.0. ``STATUS.drained`` now waits until no staging can
+free a cell before hold clears, so that no credit pulse follows it, and the fabric sequences need no
+wait after it (Sheki-SE specification, section Hold, drain and the rate switch). The change was made
+as an ECO on the final database of release 1.0: the committed RTL, testbench and flow are those of
+1.0, and ``make`` applies the patches in ``eco/`` to a copy of the project under ``build/eco1``.
+
+Cause
+-----
+
+Under hold the descriptor FIFOs keep staging, and a discarded cell is freed when it is staged. In
+1.0, ``drained`` counted 16 cycles of quiet links alone, and a discarded cell behind other
+descriptors still counted in ``held``, so ``drained`` rose while its credit was still to come. The
+1.0 rate-switch test saw such a pulse up to 54 cycles after ``drained``, inside the 100-cycle wait
+of the 1.0 sequence. The patched testbench, which drops the wait and fails on any pulse after
+``drained``, fails on the 1.0 RTL in every rate-switch run (82 late pulses over 16 runs, 46 to 55
+cycles after ``drained``) and in every direct run (42 to 46 cycles after it).
+
+Fix
+---
+
+The patch ``eco/drained-rtl.patch`` adds one register to the scheduler, ``staging_active``, which
+holds whether staging was still in the cycle before: no descriptor in the lane registers, no FIFO
+head held back, and the token holder and its reserved queues unchanged. The rate control clears its
+quiet counter whenever hold is clear, a beat or egress credit pulse is seen, or that register is
+set. The ``drained`` register's own condition is unchanged. ``ID`` reads 0x5345_0002. The review of
+the change before its RTL was written gave rows E1 to E8 of the design review, and the link model
+finds the lost credit with the 1.0 rule and passes with that of 1.1 (``doc/protocol.rst``).
+
+ECO
+---
+
+``make eco-final`` runs four stages on ``build/final/sheki_se.odb`` of 1.0:
+
+1. ``eco-changes``: the patched RTL is synthesized with the 1.0 settings, and the equivalence tool
+   compares the 1.0 and the patched synthesized netlists register by register. The new register is
+   cut into an input of both, and each point found is cut in turn until the rest is proved equal:
+   three rounds found seven changed points, ``quiet_count[0]`` to ``[4]`` and ``response_data[0]``
+   and ``[1]`` (the ``ID`` bits).
+2. ``eco-edit`` (``flow/functional_eco.tcl``): the cones of the eight points are copied from the
+   patched netlist into the database, down to logic that the 1.0 layout already has (matched by
+   structure, with buffers, sizes and inverter pairs ignored), so 211 gates were copied instead of
+   397 and 137 existing nets were reused. The 1.0 gates left without loads were removed. The new
+   register became an SDFHx1 scan flop on the clock leaf of its nearest clk_core register and was
+   spliced into chain 11 at position 205, one of the shortest chains, so every chain still holds
+   981 or 982 flops. The new cells were placed beside their pins with every other cell locked, and
+   the touched nets were routed incrementally.
+3. Fill and extraction, with ``flow/finish.tcl`` of 1.0.
+4. Repair (``flow/eco_repair.tcl``) of the new cells and their nets alone, at both corners, aimed at
+   the 1.0 layout's own worst slack, then routing, fill, extraction and the final DEF, netlist,
+   SPEF and GDS.
+
+The first repair reached every cell on the changed nets and let an unchanged path of the occupancy
+order (``u_rank.below[23]``) fall from 43.7 to 11.9 ps, because the copied cones load existing
+register outputs. Repair was then kept to the new cells, with 15 buffers isolating the new loads.
+
+.. list-table:: The ECO's figures (``build/eco1/final/figures.txt``, sign-off's frozen check)
+   :header-rows: 1
+
+   * - Figure
+     - Edit
+     - Repair
+     - Whole ECO
+     - Goal
+   * - Cells added
+     - 212
+     - 16
+     - 228
+     - at most 424
+   * - Cells removed
+     - 76
+     - 0
+     - 76
+     - at most 211
+   * - Cells moved
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Nets rerouted (the ECO's count, sign-off's)
+     - 1,177
+     - 16
+     - 1,193, 1,265
+     - at most 2,544
+   * - Router violations
+     - 0
+     - 0
+     - 0
+     -
+
+The goals come from the patch's synthesized size: 212 cells in the copied cones, as many again for
+repair, no more cells removed than copied, and six rerouted nets for each cell added (three of its
+own and as many neighbors that the router moves).
+
+.. list-table:: Worst slack before and after, in ps (``make eco-timing``, extracted, one session a
+   mode and corner)
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup, 1.0
+     - Setup, 1.1
+     - Hold, 1.0
+     - Hold, 1.1
+   * - full, SS
+     - +43.71
+     - +42.76
+     - +39.51
+     - +39.51
+   * - full, FF
+     - +297.87
+     - +297.12
+     - +18.05
+     - +18.05
+   * - reduced, SS
+     - +188.28
+     - +186.80
+     - +39.51
+     - +39.51
+   * - reduced, FF
+     - +477.61
+     - +477.96
+     - +18.05
+     - +18.05
+   * - shift, SS
+     - +188.28
+     - +186.80
+     - +39.51
+     - +39.51
+   * - shift, FF
+     - +574.25
+     - +573.47
+     - +18.05
+     - +18.05
+
+Tests and proof
+---------------
+
+The patched testbench (``eco/drained-bench.patch``) has no wait after ``drained`` and fails on any credit
+pulse after it. Its results on the patched RTL, the ECO's netlist and the 1.0 RTL are in
+``runs/rate-switch.rst`` (section Release 1.1). In short: no late pulse in 338 switches on the RTL and 86
+on the ECO's netlist, drain times of 16 to 77 cycles against the bound of 1,312, and every run of the 1.0
+RTL failing on its late pulses. ``make eco-staging-still`` proved on the patched scheduler, with queues of
+16, that once ``staging_active`` has been low for 16 cycles of hold no head is staged, discarded or popped
+while hold stays set (k-induction at depth 20, 221 s), checked it from reset with queues of 4 (BMC to
+depth 25), showed it false with a window of 5 cycles (at step 17: a distribution head sees the new
+occupancy order one cycle after a staging, before the register rises), and covered the count reaching 16
+with two ports waiting behind a reservation. The rate control sets ``drained`` in the cycle after its
+count reaches 15, so the assertion on the lane registers at 16 covers every staging decision from that
+cycle on. The proof takes the FIFO heads as free inputs that change only after their own pop or while
+held back, and leaves out phase loads by a slot marker, which only move the staging phases of a state
+that no longer changes.
+
+Sign-off
+--------
+
+``make signoff-run-eco SIGNOFF_FLAGS="--record -j 8"`` ran on the working build of commit 1b8da3d (68
+minutes), whose ECO layout a clean clone of that commit rebuilds byte for byte::
+
+   PASS  frozen       7 of 7 items passed, 482 s
+           note: clock_tree: frozen.except allows 1 changes
+           note: placement: frozen.except allows 76 changes
+   PASS  slack        69 of 69 items passed, 1144 s
+   PASS  drc          3 of 3 items passed, 2472 s
+           note: 62723 markers lie in 14 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 2714 s
+           note: survivor 100 (control): .../eco1/src/rtl/se_ingress_port.sv:139: '!slot_owed' stuck at 1
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS sheki_se_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The worst setup path is the register file read of 1.0, from bank 4 to an egress data register, at +45.1
+ps (full, SS, with the scaled SS view: an estimate). The ECO's cones are not on it. None of the 50 mutants
+that the command drew fell in the changed logic.
+
+.. list-table:: Release 1.0 against release 1.1 (sign-off runs; 1.0 from ``runs/release-1.0.rst``)
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (commit a3d3301)
+     - 1.1 (ECO)
+   * - Setup, full, reduced, shift (SS)
+     - +46.0, +331, +717 ps
+     - +45.1, +330, +717 ps
+   * - Hold (FF)
+     - +17.6 ps
+     - +17.6 ps
+   * - Port registers from their mean (SS)
+     - 12.9 ps
+     - 12.6 ps
+   * - Clock tree skew SS and FF, insertion from the mux (own check)
+     - 32.9, 25.0 ps; 258.7 ps
+     - 33.5, 25.4 ps; 259.7 ps
+   * - Static IR drop, VDD and VSS
+     - 0.87%, 1.01%
+     - 0.87%, 1.01%
+   * - Power, sustained workload (TT)
+     - 101.0 mW
+     - 101.1 mW
+   * - Cell area, placed cells
+     - 12,213 um2, 84,623
+     - 12,230 um2, 84,775
+   * - Synthesized cells
+     - 74,211
+     - 73,941 (the patched RTL synthesized alone)
+   * - Signal nets, routing violations
+     - 86,328, 0
+     - 86,480, 0
+   * - DRC stock-rule markers (51 windows)
+     - 62,648
+     - 62,723
+   * - Mutants caught
+     - 29 of 30, 18 of 20
+     - 30 of 30, 18 of 20
+   * - Credit pulses after ``drained``, no wait
+     - 82 in 16 runs (the patched test)
+     - 0
