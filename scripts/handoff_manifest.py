@@ -42,8 +42,11 @@ def main():
             sys.exit("handoff manifest: no stamp %s" % stamp)
         return sha256(stamp)[:12]
 
-    final_run = "make final, stage stamp %s" % stage(os.path.join(final, "inputs.sha"))
-    gds_run = "make final, GDS merge, stamp %s" % stage(os.path.join(final, "gds.sha"))
+    # the layout of 1.0 comes from make final, that of release 1.1 from the eco on it
+    layout_target = "make eco-final" if os.path.basename(os.path.dirname(os.path.abspath(final))) == "eco1" \
+        else "make final"
+    final_run = "%s, stage stamp %s" % (layout_target, stage(os.path.join(final, "inputs.sha")))
+    gds_run = "%s, GDS merge, stamp %s" % (layout_target, stage(os.path.join(final, "gds.sha")))
 
     def session(name):
         return "make handoff, layout session %s, stamp %s" % (
