@@ -268,7 +268,8 @@ needs the clock tree, routing or IR analysis is covered from the first full pass
      - medium
      - The specification states the token timing and derives both figures again.
      - The ``drain_bound`` check of every rate-switch run (16 to 77 cycles measured), its case
-       ``slow_drain``, and ``make eco-staging-still``
+       ``slow_drain``, ``make eco-staging-still``, and ``make eco-drained-timing`` (the 16, 17 and 18
+       cycles proved on the scheduler and the rate control)
    * - E4
      - ``ID`` was the same in both releases, so software could not tell which elements need the
        1.0 wait.

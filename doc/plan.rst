@@ -453,12 +453,13 @@ staging: a head whose queues have room is staged, and a discarded head is freed.
 marked queue is full, or reserved by a waiting holder, waits until hold clears, and so does every
 descriptor behind it in its FIFO, a discarded one included.
 
-``STATUS.drained`` is 1 when all of these hold:
+``STATUS.drained`` is a register. It is 1 in a cycle when all of these held in the cycle before:
 
 - hold is set,
 - every egress port is idle,
 - every input owes no credit (``held`` + ``upstream`` is at least its limit),
-- the last 16 cycles were quiet.
+- no ingress valid beat and no egress credit pulse is seen,
+- the 15 cycles before it were quiet.
 
 A cycle is quiet when hold is set in it, no ingress valid beat and no egress credit pulse is seen in
 it, and staging was still in the cycle before it. Staging is still in a cycle when no descriptor is
@@ -478,10 +479,10 @@ returned. A cut is seen in the cycle after its last beat and is returned within 
 That leaves the staging of a discarded head. With hold set and no beat, the inputs of every
 staging decision are the FIFO heads, the fill levels of the queues, the occupancy order and the
 reservation, and none of them changes in a still cycle. Every port meets a staging phase every four
-cycles, so the 16 quiet cycles meet each port at least three times with the same inputs, and every
+cycles, so the 15 quiet cycles meet each port at least three times with the same inputs, and every
 head that is present was blocked there. A blocked head sets its port's waiting flag at its first
 phase, so a holder that is not waiting passes the token within the quiet cycles, which starts them
-again. After 16 quiet cycles the holder waits, and keeps waiting while its head is blocked, so no
+again. After 15 quiet cycles the holder waits, and keeps waiting while its head is blocked, so no
 input of a staging decision can change before hold clears or a beat arrives. A credit that can
 only come after hold clears is safe, because every neighbor's clock runs again once the sequences
 of ``doc/integration.rst`` clear hold.
@@ -1235,6 +1236,11 @@ the staging of a cell that owes its slot, and nothing else. No release had been 
 rebuilds the layout from the RTL in about ten minutes, so the layout was rebuilt from the changed RTL
 inside the frozen outline and signed off again as a whole, rather than patched by an ECO on the routed
 database. A change after a release is made as an ECO, with the RTL change as a patch in ``eco/``.
+
+Release 1.1 is such an ECO on the final database of release 1.0. Its patch changes ``drained`` as
+section Hold, drain and the rate switch describes, for the late credit that the review of the
+sequences and the rate-switch test without its wait found, and sets ``ID`` to 0x5345_0002
+(``runs/release-1.1.rst``). The committed RTL stays that of 1.0.
 
 Protocol models
 ===============

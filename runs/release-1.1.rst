@@ -174,6 +174,48 @@ The worst setup path is the register file read of 1.0, from bank 4 to an egress 
 ps (full, SS, with the scaled SS view: an estimate). The ECO's cones are not on it. None of the 50 mutants
 that the command drew fell in the changed logic.
 
+Mutants of the changed logic
+----------------------------
+
+``make eco-mutant-drained`` plants seven mutants of the patch, each on its own copy of the patched RTL, and
+requires each to be caught (86 s on the loaded machine):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Caught by
+     - What fails
+   * - staging condition without the discard term
+     - ``+direct=lone_reset_distribution``
+     - ``credit_to_reset_element``, ``no_credit_while_drained``
+   * - without the staging term
+     - ``+direct=discard_behind``
+     - ``late_credit``, ``no_credit_while_drained``
+   * - without the held-back term
+     - ``make eco-staging-still``, task ``from_reset``
+     - the register stays low at the count of 16 (step 17)
+   * - without the token and reservation terms
+     - ``make eco-drained-timing``, task ``from_reset``
+     - ``drained`` early (step 22)
+   * - quiet count not cleared while hold is clear
+     - ``make eco-drained-timing``, task ``from_reset``
+     - ``drained`` 1 to 13 cycles after hold (step 18)
+   * - quiet count without the staging register (release 1.0)
+     - ``+direct=discard_behind``
+     - ``late_credit``, ``no_credit_while_drained``
+   * - ``ID`` of 1.0
+     - ``+test=registers``
+     - ``registers_reset_values``, ``registers_pslverr``, ``registers_access_clock_stopped``
+
+The held-back term, the token terms and the clearing under hold escape every simulation: a head is held
+back for at most eight cycles after the last beat, inside the quiet cycles, the token settles well inside
+them, and the early ``drained`` of the last two only breaks the timing that the specification states.
+``make eco-drained-timing`` was written for them. It puts the scheduler and the rate control together and
+proves that ``drained`` rises exactly 16 cycles after hold, 17 after the last beat or egress credit pulse
+and 18 after the last cycle in which staging was not still (k-induction with queues of 16, 11 s; from
+reset with queues of 4, 18 s). A mutant counts as caught only where the same check passes on the patch.
+
 .. list-table:: Release 1.0 against release 1.1 (sign-off runs; 1.0 from ``runs/release-1.0.rst``)
    :header-rows: 1
 

@@ -88,3 +88,84 @@ eco-staging-still: eco-src
 	  echo "staging still: $$task $$verdict in $$(( $$(date +%s) - start )) s"; \
 	  [ "$$verdict" = "$$want" ] || { echo "staging still: $$task should give $$want ($(STAGING_STILL_DIR)/$$task.log)"; exit 1; }; \
 	done
+
+# the timing of drained against its hold, link and staging terms, for the scheduler and the rate control
+# together: proved with queues of 16, and checked from reset with queues of 4, as the mutant cases run it
+DRAINED_TIMING_DIR = $(ECO_DIR)/drained_timing
+
+# mutant cases of the staging and quiet terms of the eco, each a patch on its own copy of the patched RTL.
+# case:test, where the test is a direct run of the rate switch, a testbench run or a formal check; the case's
+# .expected lists the checks of the run, or the tasks of the formal check, that must fail
+ECO_MUTANT_DIR = $(ECO_DIR)/mutant_drained
+ECO_MUTANT_DIRECT_CASES = discard_unseen:lone_reset_distribution enqueue_unseen:discard_behind \
+  quiet_links_only:discard_behind
+ECO_MUTANT_BENCH_CASES = id_unchanged:registers
+ECO_MUTANT_FORMAL_CASES = held_back_unseen:staging_still token_unseen:drained_timing quiet_before_hold:drained_timing
+ECO_MUTANT_THREADS = 4
+
+.PHONY: eco-drained-timing eco-mutant-drained
+
+eco-drained-timing: eco-src
+	@rm -rf $(DRAINED_TIMING_DIR) && mkdir -p $(DRAINED_TIMING_DIR)
+	@cp $(ECO_SRC)/rtl/*.sv $(MUTANT_CASE_DIR)/drained_timing_check.sv $(MUTANT_CASE_DIR)/drained_timing.sby \
+	  $(DRAINED_TIMING_DIR)/
+	@for task in exact from_reset; do \
+	  start=$$(date +%s); \
+	  verdict=$$($(call formal_task,$(DRAINED_TIMING_DIR),drained_timing.sby,$$task)); \
+	  echo "drained timing: $$task $$verdict in $$(( $$(date +%s) - start )) s"; \
+	  [ "$$verdict" = PASS ] || { echo "drained timing: $$task should give PASS ($(DRAINED_TIMING_DIR)/$$task.log)"; exit 1; }; \
+	done
+
+# $(1): case, $(2): what of the patched tree the case needs
+define eco_mutant_copy
+rm -rf $(ECO_MUTANT_DIR)/$(1) && mkdir -p $(ECO_MUTANT_DIR)/$(1)/src && cp -r $(ECO_SRC)/$(2) $(ECO_MUTANT_DIR)/$(1)/src/ && \
+  { patch -s -p1 -d $(ECO_MUTANT_DIR)/$(1)/src < $(MUTANT_CASE_DIR)/mutant_drained_$(1).patch \
+    || { echo "mutant $(1): $(MUTANT_CASE_DIR)/mutant_drained_$(1).patch does not apply"; exit 1; }; }
+endef
+
+# $(1): case, $(2): run, $(3): log; a run that reached its verdict and failed every check that the case lists
+define eco_mutant_expect
+failed=$$(sed -En 's/^(RATE )?CHECK ([A-Za-z0-9_]+) FAIL .*/\2/p' $(3) 2>/dev/null | sort | tr '\n' ' '); \
+missing=""; \
+for check in $$(cat $(MUTANT_CASE_DIR)/mutant_drained_$(1).expected 2>/dev/null); do \
+  grep -Eq "^(RATE )?CHECK $$check FAIL" $(3) || missing="$$missing $$check"; \
+done; \
+if [ ! -s $(MUTANT_CASE_DIR)/mutant_drained_$(1).expected ] || ! grep -Eq '^BENCH (PASS|FAIL)' $(3) \
+    || [ -n "$$missing" ]; then \
+  echo "mutant $(1): run $(2) missed$$missing, failed [$$(echo $$failed)] ($(3))"; exit 1; \
+fi; \
+echo "mutant $(1): run $(2) failed as expected on [$$(echo $$failed)]"
+endef
+
+# the copy's own make runs the simulations, and ends with an error when a run fails, as it must here
+eco-mutant-drained: eco-src eco-drained-timing
+	@for entry in $(ECO_MUTANT_DIRECT_CASES); do \
+	  name=$${entry%%:*}; run=$${entry##*:}; folder=$(ECO_MUTANT_DIR)/$$name; \
+	  $(call eco_mutant_copy,$$name,.); \
+	  $(MAKE) --no-print-directory -C $$folder/src BUILD=$(abspath $(ECO_MUTANT_DIR))/$$name rate-switch-direct \
+	    RATE_SWITCH_DIRECT=$$run RATE_SWITCH_THREADS=1 > $$folder/make.log 2>&1; \
+	  $(call eco_mutant_expect,$$name,$$run,$$folder/rate_switch/direct_$$run.log); \
+	done
+	@for entry in $(ECO_MUTANT_BENCH_CASES); do \
+	  name=$${entry%%:*}; run=$${entry##*:}; folder=$(ECO_MUTANT_DIR)/$$name; \
+	  $(call eco_mutant_copy,$$name,.); \
+	  $(MAKE) --no-print-directory -C $$folder/src BUILD=$(abspath $(ECO_MUTANT_DIR))/$$name bench BENCH_RUNS=$$run \
+	    NUM_CORES=$(ECO_MUTANT_THREADS) > $$folder/make.log 2>&1; \
+	  $(call eco_mutant_expect,$$name,$$run,$$folder/bench_runs/$$run.log); \
+	done
+	@for entry in $(ECO_MUTANT_FORMAL_CASES); do \
+	  name=$${entry%%:*}; check=$${entry##*:}; folder=$(ECO_MUTANT_DIR)/$$name; \
+	  $(call eco_mutant_copy,$$name,rtl); \
+	  test -s $(MUTANT_CASE_DIR)/mutant_drained_$$name.expected || { echo "mutant $$name: no task listed"; exit 1; }; \
+	  mkdir -p $$folder/$$check && \
+	    cp $$folder/src/rtl/*.sv $(MUTANT_CASE_DIR)/$${check}_check.sv $(MUTANT_CASE_DIR)/$$check.sby $$folder/$$check/ || exit 1; \
+	  for task in $$(cat $(MUTANT_CASE_DIR)/mutant_drained_$$name.expected); do \
+	    start=$$(date +%s); \
+	    verdict=$$($(call formal_task,$$folder/$$check,$$check.sby,$$task)); \
+	    if [ "$$verdict" != FAIL ]; then \
+	      echo "mutant $$name: $$check $$task gave $$verdict, not FAIL ($$folder/$$check/$$task.log)"; exit 1; \
+	    fi; \
+	    echo "mutant $$name: $$check $$task failed as expected in $$(( $$(date +%s) - start )) s," \
+	      "$$(grep -m1 -o 'failed assertion.*' $$folder/$$check/$$task.log)"; \
+	  done; \
+	done

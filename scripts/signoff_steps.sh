@@ -51,6 +51,7 @@ step rate_switch_netlist make eco-rate-switch-netlist
 step rate_switch_case make eco-rate-switch-case
 step rate_switch_release make eco-rate-switch-release
 step staging_still make eco-staging-still
+step mutant_drained make eco-mutant-drained
 step mutant_cases make eco-mutant-cases
 step grant_bound make eco-grant-bound
 
