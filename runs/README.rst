@@ -275,6 +275,26 @@ signoff`` also the sign-off deck's markers, of which only those in rules that st
      - n/a (incremental route)
      - 0 (router)
      - 12,218.9
+   * - signoff-run-eco
+     - release 1.1, ECO layout of commit 1b8da3d, working build, ``--record``
+     - whole sign-off of ``signoff/sheki_se_eco1.toml``, SIGNOFF PASS
+     - +45.1
+     - 0
+     - +330.0
+     - +17.6 ps at FF
+     - not recorded
+     - 0 (router); sign-off deck: 62,723 markers in stock rules only
+     - 12,230
+   * - signoff-run-eco
+     - release 1.1, the same build with the files of commit 95494da, ``--release``
+     - whole sign-off of ``signoff/sheki_se_eco1.toml``, SIGNOFF PASS with the release bars
+     - +45.1
+     - 0
+     - +330.0
+     - +17.6 ps at FF
+     - not recorded
+     - 0 (router); sign-off deck: 62,723 markers in stock rules only
+     - 12,230
 
 Records of the runs that decided something:
 

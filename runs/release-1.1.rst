@@ -21,9 +21,9 @@ cycles after ``drained``) and in every direct run (42 to 46 cycles after it).
 Fix
 ---
 
-The patch ``eco/drained-rtl.patch`` adds one register to the scheduler, ``staging_active``, which
-holds whether staging was still in the cycle before: no descriptor in the lane registers, no FIFO
-head held back, and the token holder and its reserved queues unchanged. The rate control clears its
+The patch ``eco/drained-rtl.patch`` adds one register to the scheduler, ``staging_active``, which is
+set when staging was not still in the cycle before: a descriptor in the lane registers, a FIFO head
+held back, or a change of the token holder or of its reserved queues. The rate control clears its
 quiet counter whenever hold is clear, a beat or egress credit pulse is seen, or that register is
 set. The ``drained`` register's own condition is unchanged. ``ID`` reads 0x5345_0002. The review of
 the change before its RTL was written gave rows E1 to E8 of the design review, and the link model
@@ -169,6 +169,13 @@ minutes), whose ECO layout a clean clone of that commit rebuilds byte for byte::
    PASS  goals        7 of 7 items passed, 0 s
    N/A   record       18 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS sheki_se_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``make signoff-run-eco SIGNOFF_FLAGS="--release -j 8"`` then ran on the same build with the files of
+commit 95494da (67 minutes) and compared its figures with that record::
+
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS sheki_se_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The worst setup path is the register file read of 1.0, from bank 4 to an egress data register, at +45.1
 ps (full, SS, with the scaled SS view: an estimate). The ECO's cones are not on it. None of the 50 mutants
