@@ -4,11 +4,11 @@
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
-# threads of each step, 3 + 9 + 2 + 1 at most at any time, within the
+# threads of each step, 3 + 3 + 6 + 2 + 1 at most at any time, within the
 # machine's 15 cores
 function_jobs=3
 layout_threads=2
-early_jobs=9
+early_jobs=6
 
 passed=0
 failed=0
@@ -50,21 +50,16 @@ finish() {
 start views make views
 finish
 
-# independent of the flow
+# independent of the flow: the function checks of 1.0 and of the patched design of release 1.1
 start signoff_ci make signoff-ci CI_JOBS=$function_jobs
+start signoff_ci_eco make signoff-ci-eco CI_JOBS=$function_jobs
 start floorplan_case make check-floorplan-case
 start place make ci-place NUM_CORES=$layout_threads
 
-# on the global placement; the function checks of the patched design of release 1.1 follow those of
-# 1.0 on the same share of the cores
+# on the global placement
 ended=""
-eco_started=0
 while [ "$ended" != place ]; do
   finish
-  if [ "$ended" = signoff_ci ]; then
-    start signoff_ci_eco make signoff-ci-eco CI_JOBS=$function_jobs
-    eco_started=1
-  fi
 done
 start signoff_early make signoff-early CI_JOBS=$early_jobs
 
@@ -74,10 +69,6 @@ start floorplan make check-floorplan
 
 while [ ${#step_names[@]} -gt 0 ]; do
   finish
-  if [ "$ended" = signoff_ci ] && [ "$eco_started" -eq 0 ]; then
-    start signoff_ci_eco make signoff-ci-eco CI_JOBS=$function_jobs
-    eco_started=1
-  fi
 done
 
 echo "ci took $SECONDS s"
