@@ -4,11 +4,11 @@
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
-# threads of each step, 3 + 3 + 6 + 2 + 1 at most at any time, within the
+# threads of each step, 2 + 2 + 8 + 2 + 1 at most at any time, within the
 # machine's 15 cores
-function_jobs=3
+function_jobs=2
 layout_threads=2
-early_jobs=6
+early_jobs=8
 
 passed=0
 failed=0
