@@ -199,7 +199,7 @@ Release 1.1
 
 Release 1.1 runs the same test from the patched testbench of ``eco/drained-bench.patch`` on the patched
 RTL and on the final netlist of the ECO (``make eco-rate-switch``, ``make eco-rate-switch-netlist``, netlist
-SHA-256 5f1b442583c4). Step 2 has no wait after ``drained``. Every credit pulse after ``drained`` rose in a
+SHA-256 5f1b442583c4), with the patches of commit 6038bb7, which later commits leave as they are. Step 2 has no wait after ``drained``. Every credit pulse after ``drained`` rose in a
 sequence, until hold clears, fails the check ``late_credit``, and the drain time of every hold, from the
 later of hold and the last beat or egress credit pulse to the rise of ``drained``, fails ``drain_bound``
 above 1,312 cycles. The bench's own check ``no_credit_while_drained`` also watches every drained period.
@@ -259,13 +259,14 @@ Four direct runs follow the load runs, each from power-on with seed 1 and the be
 The same patched test fails on the 1.0 RTL, which ``make eco-rate-switch-release`` requires. It ends with
 exactly the listed checks failed in each run: ``late_credit`` and ``no_credit_while_drained`` in the load
 run and in ``discard_behind`` and ``full_queue``, and ``credit_to_reset_element`` and
-``no_credit_while_drained`` in both lone-reset runs. Over the 16 load runs, the 1.0 RTL sent 82 late pulses,
-46 to 55 cycles after ``drained``, and in the direct runs they came 42 to 46 cycles after it. Three more
-damage cases join ``make rate-switch-case`` in the patched copy. ``slow_drain`` hides ``drained`` for 1,400
-cycles at switch 5 and fails ``drain_bound``. ``drained_credit`` puts a stray pulse into the bench's view of
-the credits while the element is drained and fails ``no_credit_while_drained``. ``lone_reset_feeder`` sends
-one cell on another input after ``drained`` in the distribution-mode lone reset, as the sequence allowed
-before its review, and fails ``credit_to_reset_element`` with a pulse 116 cycles after ``drained``.
+``no_credit_while_drained`` in both lone-reset runs. Over the 16 load runs (``make rate-switch`` in the
+patched copy with the 1.0 RTL put back, at commit 95494da), the 1.0 RTL sent 82 late pulses, 46 to 55 cycles
+after ``drained``, and in the direct runs they came 42 to 46 cycles after it. Three more damage cases join
+``make rate-switch-case`` in the patched copy. ``slow_drain`` hides ``drained`` for 1,400 cycles at switch 5
+and fails ``drain_bound``. ``drained_credit`` puts a stray pulse into the bench's view of the credits while
+the element is drained and fails ``no_credit_while_drained``. ``lone_reset_feeder`` sends one cell on
+another input after ``drained`` in the distribution-mode lone reset, as the sequence allowed before its
+review, and fails ``credit_to_reset_element`` with a pulse 116 cycles after ``drained``.
 
 The drain times stay far below the bound of 1,312 cycles: no run builds long chains of stagings across
 several FIFOs that pass the token, so ``drain_bound`` is seen to fail only through ``slow_drain``. The bound

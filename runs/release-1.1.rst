@@ -15,8 +15,10 @@ Under hold the descriptor FIFOs keep staging, and a discarded cell is freed when
 descriptors still counted in ``held``, so ``drained`` rose while its credit was still to come. The
 1.0 rate-switch test saw such a pulse up to 54 cycles after ``drained``, inside the 100-cycle wait
 of the 1.0 sequence. The patched testbench, which drops the wait and fails on any pulse after
-``drained``, fails on the 1.0 RTL in every rate-switch run (82 late pulses over 16 runs, 46 to 55
-cycles after ``drained``) and in every direct run (42 to 46 cycles after it).
+``drained``, fails on the 1.0 RTL in every rate-switch run (82 late pulses over the 16 load runs, 46 to
+55 cycles after ``drained``) and in every direct run (42 to 46 cycles after it). Those figures come from
+the copy of the project with the patches of commit 95494da and the RTL of 1.0 put back, run with ``make
+rate-switch`` there; ``make eco-rate-switch-release`` repeats the first load run and the direct runs.
 
 Fix
 ---
@@ -32,7 +34,10 @@ finds the lost credit with the 1.0 rule and passes with that of 1.1 (``doc/proto
 ECO
 ---
 
-``make eco-final`` runs four stages on ``build/final/sheki_se.odb`` of 1.0:
+``make eco-final`` runs four stages on ``build/final/sheki_se.odb`` of 1.0. The figures below come from
+its run on the working build with the files of commit 6038bb7, whose last stage ran at 07:35; the ECO's
+inputs have not changed since, and a clean clone of commit 1b8da3d built the same DEF, netlist and SPEF,
+byte for byte:
 
 1. ``eco-changes``: the patched RTL is synthesized with the 1.0 settings, and the equivalence tool
    compares the 1.0 and the patched synthesized netlists register by register. The new register is
@@ -141,7 +146,8 @@ The patched testbench (``eco/drained-bench.patch``) has no wait after ``drained`
 pulse after it. Its results on the patched RTL, the ECO's netlist and the 1.0 RTL are in
 ``runs/rate-switch.rst`` (section Release 1.1). In short: no late pulse in 338 switches on the RTL and 86
 on the ECO's netlist, drain times of 16 to 77 cycles against the bound of 1,312, and every run of the 1.0
-RTL failing on its late pulses. ``make eco-staging-still`` proved on the patched scheduler, with queues of
+RTL failing on its late pulses (runs of the patches of commit 6038bb7, which later commits leave as they
+are). ``make eco-staging-still`` proved on the patched scheduler, with queues of
 16, that once ``staging_active`` has been low for 16 cycles of hold no head is staged, discarded or popped
 while hold stays set (k-induction at depth 20, 221 s), checked it from reset with queues of 4 (BMC to
 depth 25), showed it false with a window of 5 cycles (at step 17: a distribution head sees the new
@@ -185,7 +191,8 @@ Mutants of the changed logic
 ----------------------------
 
 ``make eco-mutant-drained`` plants seven mutants of the patch, each on its own copy of the patched RTL, and
-requires each to be caught (86 s on the loaded machine):
+requires each to be caught (86 s on the loaded machine, on the working tree whose files became commit
+95494da):
 
 .. list-table::
    :header-rows: 1

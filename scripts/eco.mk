@@ -78,16 +78,22 @@ STAGING_STILL_RTL = se_pkg.sv se_output_scheduler.sv se_staging_lane.sv se_occup
 
 .PHONY: eco-staging-still
 
+# each task of a formal check in its folder, with the verdict it must give
+# $(1): folder, $(2): .sby file, $(3): task:verdict list, $(4): name in the output
+define eco_formal_tasks
+for entry in $(3); do \
+  task=$${entry%%:*}; want=$${entry##*:}; start=$$(date +%s); \
+  verdict=$$($(call formal_task,$(1),$(2),$$task)); \
+  echo "$(4): $$task $$verdict in $$(( $$(date +%s) - start )) s"; \
+  [ "$$verdict" = "$$want" ] || { echo "$(4): $$task should give $$want ($(1)/$$task.log)"; exit 1; }; \
+done
+endef
+
 eco-staging-still: eco-src
 	@rm -rf $(STAGING_STILL_DIR) && mkdir -p $(STAGING_STILL_DIR)
 	@cp $(addprefix $(ECO_SRC)/rtl/,$(STAGING_STILL_RTL)) $(MUTANT_CASE_DIR)/staging_still_check.sv \
 	  $(MUTANT_CASE_DIR)/staging_still.sby $(STAGING_STILL_DIR)/
-	@for entry in still:PASS from_reset:PASS too_short:FAIL reached:PASS; do \
-	  task=$${entry%%:*}; want=$${entry##*:}; start=$$(date +%s); \
-	  verdict=$$($(call formal_task,$(STAGING_STILL_DIR),staging_still.sby,$$task)); \
-	  echo "staging still: $$task $$verdict in $$(( $$(date +%s) - start )) s"; \
-	  [ "$$verdict" = "$$want" ] || { echo "staging still: $$task should give $$want ($(STAGING_STILL_DIR)/$$task.log)"; exit 1; }; \
-	done
+	@$(call eco_formal_tasks,$(STAGING_STILL_DIR),staging_still.sby,still:PASS from_reset:PASS too_short:FAIL reached:PASS,staging still)
 
 # the timing of drained against its hold, link and staging terms, for the scheduler and the rate control
 # together: proved with queues of 16, and checked from reset with queues of 4, as the mutant cases run it
@@ -109,12 +115,7 @@ eco-drained-timing: eco-src
 	@rm -rf $(DRAINED_TIMING_DIR) && mkdir -p $(DRAINED_TIMING_DIR)
 	@cp $(ECO_SRC)/rtl/*.sv $(MUTANT_CASE_DIR)/drained_timing_check.sv $(MUTANT_CASE_DIR)/drained_timing.sby \
 	  $(DRAINED_TIMING_DIR)/
-	@for task in exact from_reset; do \
-	  start=$$(date +%s); \
-	  verdict=$$($(call formal_task,$(DRAINED_TIMING_DIR),drained_timing.sby,$$task)); \
-	  echo "drained timing: $$task $$verdict in $$(( $$(date +%s) - start )) s"; \
-	  [ "$$verdict" = PASS ] || { echo "drained timing: $$task should give PASS ($(DRAINED_TIMING_DIR)/$$task.log)"; exit 1; }; \
-	done
+	@$(call eco_formal_tasks,$(DRAINED_TIMING_DIR),drained_timing.sby,exact:PASS from_reset:PASS,drained timing)
 
 # $(1): case, $(2): what of the patched tree the case needs
 define eco_mutant_copy

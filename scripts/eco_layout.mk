@@ -83,10 +83,11 @@ $(ECO_FILL_DB): $(ECO_FILL_DIR)/inputs.sha
 # repair at both corners where the change reached, against the margins and
 # the 1.0 layout's own worst slacks, routing, fill and extraction; the final
 # views come from here
-ECO_START_SETUP_REPORT = $(ECO_START_TIMING_DIR)/timing_full_slow.rpt
-ECO_START_HOLD_REPORT = $(ECO_START_TIMING_DIR)/timing_full_fast.rpt
+ECO_START_SETUP_REPORT = $(call eco_start_report,full_slow)
+ECO_START_HOLD_REPORT = $(call eco_start_report,full_fast)
 
-$(ECO_FINAL_DIR)/inputs.sha: $(ECO_FILL_DB) $(ECO_START_SETUP_REPORT) $(ECO_START_HOLD_REPORT) FORCE
+$(ECO_FINAL_DIR)/inputs.sha: $(ECO_FILL_DB) FORCE
+	$(call need_start,$(ECO_START_SETUP_REPORT) $(ECO_START_HOLD_REPORT))
 	$(call stamp,$(ECO_FILL_DB) $(ECO_FILL_DIR)/$(DESIGN_NAME).spef $(ECO_EDIT_DIR)/added.txt \
 	  $(ECO_START_SETUP_REPORT) $(ECO_START_HOLD_REPORT) \
 	  $(ECO_EDIT_DIR)/rerouted.txt $(ECO_EDIT_DIR)/start_cells.tsv $(ECO_EDIT_DIR)/route_drc.rpt $(SDC_INPUTS) \
@@ -112,16 +113,23 @@ $(ECO_GDS): $(ECO_FINAL_DIR)/gds.sha
 	@grep '^gds:' $(ECO_FINAL_DIR)/gds.log
 
 # extracted timing of the eco layout and of the 1.0 layout beside it, each
-# mode and corner in a session of its own
+# mode and corner in a session of its own. The rate modes of 1.0 are the
+# reports that make final wrote; only shift, which 1.0 did not report, is
+# timed here on the 1.0 layout
 ECO_TIMING = $(ROUTED_TIMING) shift_slow shift_fast
+eco_start_report = $(if $(filter $(1),$(ROUTED_TIMING)),$(FINAL_DIR),$(ECO_START_TIMING_DIR))/timing_$(1).rpt
 
-eco-timing: $(foreach run,$(ECO_TIMING),$(ECO_START_TIMING_DIR)/timing_$(run).rpt $(ECO_FINAL_DIR)/timing_$(run).rpt)
+eco-timing: $(foreach run,$(filter-out $(ROUTED_TIMING),$(ECO_TIMING)),$(ECO_START_TIMING_DIR)/timing_$(run).rpt) \
+  $(foreach run,$(ECO_TIMING),$(ECO_FINAL_DIR)/timing_$(run).rpt)
+	$(call need_start,$(foreach run,$(ECO_TIMING),$(call eco_start_report,$(run))))
 	@printf '%-14s %10s %10s %10s %10s\n' run "1.0 setup" "1.1 setup" "1.0 hold" "1.1 hold"
 	@for run in $(ECO_TIMING); do \
+	  start=$(FINAL_DIR)/timing_$$run.rpt; \
+	  case " $(ROUTED_TIMING) " in *" $$run "*) ;; *) start=$(ECO_START_TIMING_DIR)/timing_$$run.rpt ;; esac; \
 	  printf '%-14s %10s %10s %10s %10s\n' $$run \
-	    $$(awk '/^worst slack max/ { print $$4 }' $(ECO_START_TIMING_DIR)/timing_$$run.rpt) \
+	    $$(awk '/^worst slack max/ { print $$4 }' $$start) \
 	    $$(awk '/^worst slack max/ { print $$4 }' $(ECO_FINAL_DIR)/timing_$$run.rpt) \
-	    $$(awk '/^worst slack min/ { print $$4 }' $(ECO_START_TIMING_DIR)/timing_$$run.rpt) \
+	    $$(awk '/^worst slack min/ { print $$4 }' $$start) \
 	    $$(awk '/^worst slack min/ { print $$4 }' $(ECO_FINAL_DIR)/timing_$$run.rpt); \
 	done
 
