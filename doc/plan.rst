@@ -450,8 +450,10 @@ Hold, drain and the rate switch
 ``CONTROL.hold`` makes the element finish the cells that it is sending and start no new select.
 Cells keep arriving and credits keep returning while hold is set, and the descriptor FIFOs keep
 staging: a head whose queues have room is staged, and a discarded head is freed. A head whose
-marked queue is full, or reserved by a waiting holder, waits until hold clears, and so does every
-descriptor behind it in its FIFO, a discarded one included.
+marked queue is full, or reserved by a waiting holder, waits, and so does every descriptor behind it
+in its FIFO, a discarded one included. No queue empties under hold, so such a head is staged only
+after another staging changes the least occupied output that a distribution-mode head picks, or
+after the token moves on. Once staging is still, it waits until hold clears.
 
 ``STATUS.drained`` is a register. It is 1 in a cycle when all of these held in the cycle before:
 
@@ -496,12 +498,12 @@ state:
   credits), and a cut lasts one cycle.
 - Each descriptor is staged or discarded once, and the FIFOs hold at most 128 descriptors, one for
   each slot.
-- While a staging is still to come, it follows the previous one within 10 cycles. The FIFO heads,
-  queues and occupancy order are updated two edges after a staging, every port meets its next phase
-  within four cycles and sets or clears its waiting flag, the token moves one edge later and its
-  reservation closes the queues one cycle after that, and every port meets a phase of the new
-  reservation within four more cycles. If no staging comes in these 10 cycles, none comes before
-  hold clears.
+- While a staging is still to come, it follows the previous one within 10 cycles. A staging
+  reaches the queues and the occupancy order at the next edge and the FIFO heads two edges after it,
+  every port meets its next phase within four cycles and sets or clears its waiting flag, the token
+  moves one edge later and its reservation closes the queues one cycle after that, and every port
+  meets a phase of the new reservation within four more cycles. If no staging comes in these 10
+  cycles, none comes before hold clears.
 - After the last staging the token can still move, at the latest six cycles later, and ``drained``
   rises 18 cycles after that move.
 
