@@ -199,11 +199,12 @@ Release 1.1
 
 Release 1.1 runs the same test from the patched testbench of ``eco/drained-bench.patch`` on the patched
 RTL and on the final netlist of the ECO (``make eco-rate-switch``, ``make eco-rate-switch-netlist``, netlist
-SHA-256 5f1b442583c4), with the patches of commit 6038bb7, which later commits leave as they are. Step 2 has no wait after ``drained``. Every credit pulse after ``drained`` rose in a
+SHA-256 5f1b442583c4), with the patches of commit 6038bb7, to which the three chain runs below were
+added after the release. Step 2 has no wait after ``drained``. Every credit pulse after ``drained`` rose in a
 sequence, until hold clears, fails the check ``late_credit``, and the drain time of every hold, from the
 later of hold and the last beat or egress credit pulse to the rise of ``drained``, fails ``drain_bound``
 above 1,312 cycles. The bench's own check ``no_credit_while_drained`` also watches every drained period.
-Four direct runs follow the load runs, each from power-on with seed 1 and the bench's clk_slow:
+Seven direct runs follow the load runs, each from power-on with seed 1 and the bench's clk_slow:
 
 - ``discard_behind``: the late-discard switch alone,
 - ``full_queue``: inputs 5 and 7 wait behind the full queue of output 0 under hold, one as token holder,
@@ -213,7 +214,18 @@ Four direct runs follow the load runs, each from power-on with seed 1 and the be
   ``drained`` and ``RESYNC``,
 - ``lone_reset_distribution``: the same in distribution mode, with a blocked head and a discarded cell
   behind it on the input from the reset element. The state needs every output at 16 cells, which is
-  reached in routing mode before the element goes to distribution mode.
+  reached in routing mode before the element goes to distribution mode,
+- ``drain_chain``: stagings under hold that each wait on the one before. Input 7 holds the token for the
+  low queues of outputs 0 to 6, so a distribution-mode head on each of inputs 0 to 6 waits on output 1.
+  A credit of output 7 selected in the last cycle before hold lets one head join output 7, the rest of
+  its FIFO is discarded or staged, and its last cell, a high cell for outputs 1 to 6, lets the next head
+  follow. 111 cells stage or are discarded under hold, the last 420 cycles after hold is set,
+- ``drain_chain_reduced``: the same at the reduced rate, after a switch to it,
+- ``token_chain``: multicast heads on inputs 0 to 6 wait on input 7's reservation, with discarded cells
+  between them, and the token passes from head to head under hold.
+
+``drain_chain`` depends on the cycle in which hold lands, so each chain run fails ``case_setup`` when an
+input that should take part returns no credit under hold.
 
 .. list-table::
    :header-rows: 1
@@ -224,12 +236,12 @@ Four direct runs follow the load runs, each from power-on with seed 1 and the be
      - ECO netlist
      - Limit
    * - Runs
-     - 16 load runs, 4 direct
-     - 4 load runs, 4 direct
+     - 16 load runs, 7 direct
+     - 4 load runs, 7 direct
      -
    * - Switches
-     - 338
-     - 86
+     - 342
+     - 90
      - 20 a load run
    * - Worst switch, command to ``switch_pending`` clear
      - 5.50 slow cycles
@@ -244,12 +256,12 @@ Four direct runs follow the load runs, each from power-on with seed 1 and the be
      - 500 ps
      - 500 ps
    * - Drain time, worst of each run
-     - 54 to 77 cycles
-     - 54 to 74 cycles
+     - 54 to 438 cycles
+     - 54 to 438 cycles
      - 1,312
    * - Copies checked; lost, duplicated, reordered
-     - 82,487; 0, 0, 0
-     - 20,773; 0, 0, 0
+     - 83,646; 0, 0, 0
+     - 21,487; 0, 0, 0
      - 0
    * - Credit pulses after ``drained``
      - 0
@@ -259,7 +271,12 @@ Four direct runs follow the load runs, each from power-on with seed 1 and the be
 The same patched test fails on the 1.0 RTL, which ``make eco-rate-switch-release`` requires. It ends with
 exactly the listed checks failed in each run: ``late_credit`` and ``no_credit_while_drained`` in the load
 run and in ``discard_behind`` and ``full_queue``, and ``credit_to_reset_element`` and
-``no_credit_while_drained`` in both lone-reset runs. Over the 16 load runs (``make rate-switch`` in the
+``no_credit_while_drained`` in both lone-reset runs, ``credit_in_switch``, ``late_credit`` and
+``no_credit_while_drained`` in ``drain_chain``, and ``late_credit`` and ``no_credit_while_drained`` in
+``token_chain``. In ``drain_chain`` the last credit pulse of the 1.0 RTL leaves 408 cycles after
+``drained``, after the switch command. In ``drain_chain_reduced`` the pulses during the second switch are
+lost to the upstream model, which ends with 14 credits of 16, ``SLOT_ERRORS`` reads 3, and the run also
+fails ``R8_rate_switch_no_loss_duplicate_reorder`` and ``case_setup``. Over the 16 load runs (``make rate-switch`` in the
 patched copy with the 1.0 RTL put back, at commit 95494da), the 1.0 RTL sent 82 late pulses, 46 to 55 cycles
 after ``drained``, and in the direct runs they came 42 to 46 cycles after it. Three more damage cases join
 ``make rate-switch-case`` in the patched copy. ``slow_drain`` hides ``drained`` for 1,400 cycles at switch 5
@@ -268,6 +285,19 @@ the element is drained and fails ``no_credit_while_drained``. ``lone_reset_feede
 another input after ``drained`` in the distribution-mode lone reset, as the sequence allowed before its
 review, and fails ``credit_to_reset_element`` with a pulse 116 cycles after ``drained``.
 
-The drain times stay far below the bound of 1,312 cycles: no run builds long chains of stagings across
-several FIFOs that pass the token, so ``drain_bound`` is seen to fail only through ``slow_drain``. The bound
-rests on the derivation in the specification and on the proof of ``make eco-staging-still``.
+The load runs drain within 77 cycles. The chain runs reach 438 cycles at both rates, 18 cycles after the
+last of 111 stagings under hold, against the bound of 1,312. Two steps of the derivation in the
+specification are not reached by any stimulus written so far. The runs keep 111 descriptors waiting,
+the most that was found, since the full queue that keeps them waiting takes 16 slots of 128 and the
+holder's head a 17th. A staging that waits on the one before follows it in 4 cycles at most in these runs, at
+the next phase of its input, against the 10 cycles of the derivation, which allows for a token move
+between them. ``drain_bound`` is therefore seen to fail only through ``slow_drain``, and the bound rests
+on the derivation in the specification and on the proof of ``make eco-staging-still``.
+
+The chain runs were written after release 1.1 and ran on the working build of its ECO (``make
+eco-rate-switch``, ``make eco-rate-switch-netlist``, ``make eco-rate-switch-release``), with the RTL and
+layout of the release unchanged. They also showed that the specification overstated how a blocked head
+waits under hold: such a head is staged under hold when another staging changes the least occupied
+output or the token moves, as ``drain_chain`` and ``token_chain`` do, and the queues and occupancy order
+follow a staging one edge sooner than it said. The specification now says both. The bound is unchanged,
+since both only shorten a chain.
