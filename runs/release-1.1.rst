@@ -146,8 +146,10 @@ The patched testbench (``eco/drained-bench.patch``) has no wait after ``drained`
 pulse after it. Its results on the patched RTL, the ECO's netlist and the 1.0 RTL are in
 ``runs/rate-switch.rst`` (section Release 1.1). In short: no late pulse in 338 switches on the RTL and 86
 on the ECO's netlist, drain times of 16 to 77 cycles against the bound of 1,312, and every run of the 1.0
-RTL failing on its late pulses (runs of the patches of commit 6038bb7, which later commits leave as they
-are). ``make eco-staging-still`` proved on the patched scheduler, with queues of
+RTL failing on its late pulses (runs of the patches of commit 6038bb7). Commit 097ae14, after the
+release, adds three direct runs that chain stagings under hold across the FIFOs; with them the figures are
+342 and 90 switches, no late pulse, and drain times of 54 to 438 cycles (runs on the working build of
+that commit), while the 1.0 RTL fails them too. ``make eco-staging-still`` proved on the patched scheduler, with queues of
 16, that once ``staging_active`` has been low for 16 cycles of hold no head is staged, discarded or popped
 while hold stays set (k-induction at depth 20, 221 s), checked it from reset with queues of 4 (BMC to
 depth 25), showed it false with a window of 5 cycles (at step 17: a distribution head sees the new
