@@ -254,7 +254,7 @@ $(FILL_DB): $(FILL_DIR)/inputs.sha
 ECO_SETTINGS = $(CORNER_SETTINGS) FILL_CELLS ECO_SETUP_MARGIN ECO_HOLD_MARGIN SDC_FILE SE_MODE SE_SCAN_ENABLE_FREE
 
 $(FINAL_DIR)/inputs.sha: $(FILL_DB) FORCE
-	$(call stamp,$(FILL_DB) $(FILL_DIR)/$(DESIGN_NAME).spef $(SDC_INPUTS) flow/corners.tcl flow/eco.tcl,\
+	$(call stamp,$(FILL_DB) $(FILL_DIR)/$(DESIGN_NAME).spef $(SDC_INPUTS) flow/corners.tcl flow/eco_common.tcl flow/eco.tcl,\
 	  $(call settings,$(ECO_SETTINGS)))
 
 $(FINAL_DB): $(FINAL_DIR)/inputs.sha
@@ -272,27 +272,11 @@ GDS_ALLOW_EMPTY = fakeregfile_*
 
 gds: $(FINAL_GDS)
 
-$(FINAL_DIR)/gds.sha: $(FINAL_DB) FORCE
-	$(call stamp,$(FINAL_DIR)/$(DESIGN_NAME).def flow/gds.py $(GDS_FILES),$(call settings,GDS_ALLOW_EMPTY))
-
-$(FINAL_GDS): $(FINAL_DIR)/gds.sha
-	@env KLAYOUT_TECH=$(KLAYOUT_TECH) GDS_FILES="$(GDS_FILES)" GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" \
-	  GDS_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def GDS_OUT=$@ $(PYTHON_EXE) flow/gds.py > $(FINAL_DIR)/gds.log 2>&1 \
-	  || { cat $(FINAL_DIR)/gds.log; rm -f $@; exit 1; }
-	@grep '^gds:' $(FINAL_DIR)/gds.log
+# its rules are those of every final layout (layout_outputs, below)
 
 # extracted timing of the final layout, each rate mode and corner in a session of its own
 final_timing: $(foreach run,$(ROUTED_TIMING),$(FINAL_DIR)/timing_$(run).rpt)
 
-$(FINAL_DIR)/timing_%.sha: $(FINAL_DB) FORCE
-	$(call stamp,$(FINAL_DB) $(SDC_INPUTS) flow/corners.tcl flow/routed_timing.tcl,\
-	  $(call settings,$(CORNER_SETTINGS) CLOCK_WIRE_LAYER SE_SCAN_ENABLE_FREE) $*)
-
-$(FINAL_DIR)/timing_%.rpt: $(FINAL_DIR)/timing_%.sha
-	@env INPUT_DB=$(FINAL_DB) SPEF_FILE=$(FINAL_DIR)/$(DESIGN_NAME).spef SDC_FILE=$(SDC_FILE) \
-	  SE_MODE=$(firstword $(subst _, ,$*)) TIMING_CORNER=$(lastword $(subst _, ,$*)) REPORT_FILE=$@ \
-	  $(call run_layout,flow/routed_timing.tcl,$(FINAL_DIR)/timing_$*.log)
-	@echo "final timing $*: $$(head -4 $@ | tr '\n' ' ')"
 
 # worst register file paths of the final layout, each mode and corner in a session of its own
 BANK_TIMING_DB ?= $(FINAL_DB)
@@ -319,21 +303,47 @@ FINAL_WIRES_LAYERS = M6 M7
 final_picture: $(FINAL_PICTURE)
 final_wires_picture: $(FINAL_WIRES_PICTURE)
 
-$(FINAL_DIR)/picture.sha: $(FINAL_DB) FORCE
-	$(call stamp,$(FINAL_DIR)/$(DESIGN_NAME).def flow/picture.tcl,)
+# the GDS, the timing of each mode and corner and the two pictures of a final
+# layout: $(1) its folder, $(2) its database, $(3) the GDS, $(4) the picture,
+# $(5) the picture of the wires, $(6) the word that the timing lines start with
+define layout_outputs
+$(1)/gds.sha: $(2) FORCE
+	$$(call stamp,$(1)/$$(DESIGN_NAME).def flow/gds.py $$(GDS_FILES),$$(call settings,GDS_ALLOW_EMPTY))
 
-$(FINAL_PICTURE): $(FINAL_DIR)/picture.sha
-	@env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def PICTURE_PNG=$@ \
+$(3): $(1)/gds.sha
+	@env KLAYOUT_TECH=$$(KLAYOUT_TECH) GDS_FILES="$$(GDS_FILES)" GDS_ALLOW_EMPTY="$$(GDS_ALLOW_EMPTY)" \
+	  GDS_DEF=$(1)/$$(DESIGN_NAME).def GDS_OUT=$$@ $$(PYTHON_EXE) flow/gds.py > $(1)/gds.log 2>&1 \
+	  || { cat $(1)/gds.log; rm -f $$@; exit 1; }
+	@grep '^gds:' $(1)/gds.log
+
+$(1)/timing_%.sha: $(2) FORCE
+	$$(call stamp,$(2) $$(SDC_INPUTS) flow/corners.tcl flow/routed_timing.tcl,\
+	  $$(call settings,$$(CORNER_SETTINGS) CLOCK_WIRE_LAYER SE_SCAN_ENABLE_FREE) $$*)
+
+$(1)/timing_%.rpt: $(1)/timing_%.sha
+	@env INPUT_DB=$(2) SPEF_FILE=$(1)/$$(DESIGN_NAME).spef SDC_FILE=$$(SDC_FILE) \
+	  SE_MODE=$$(firstword $$(subst _, ,$$*)) TIMING_CORNER=$$(lastword $$(subst _, ,$$*)) REPORT_FILE=$$@ \
+	  $$(call run_layout,flow/routed_timing.tcl,$(1)/timing_$$*.log)
+	@echo "$(6) timing $$*: $$$$(head -4 $$@ | tr '\n' ' ')"
+
+$(1)/picture.sha: $(2) FORCE
+	$$(call stamp,$(1)/$$(DESIGN_NAME).def flow/picture.tcl,)
+
+$(4): $(1)/picture.sha
+	@env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1)/$$(DESIGN_NAME).def PICTURE_PNG=$$@ \
 	  PICTURE_LAYERS="" PICTURE_WIDTH=640 \
-	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
+	  openroad -no_init -no_splash -threads $$(NUM_CORES) -exit flow/picture.tcl > $(1)/picture.log 2>&1
 
-$(FINAL_DIR)/wires_picture.sha: $(FINAL_DB) FORCE
-	$(call stamp,$(FINAL_DIR)/$(DESIGN_NAME).def flow/picture.tcl,$(call settings,FINAL_WIRES_LAYERS))
+$(1)/wires_picture.sha: $(2) FORCE
+	$$(call stamp,$(1)/$$(DESIGN_NAME).def flow/picture.tcl,$$(call settings,FINAL_WIRES_LAYERS))
 
-$(FINAL_WIRES_PICTURE): $(FINAL_DIR)/wires_picture.sha
-	@env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def PICTURE_PNG=$@ \
-	  PICTURE_LAYERS="$(FINAL_WIRES_LAYERS)" PICTURE_WIDTH=640 \
-	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/picture.tcl > $(FINAL_DIR)/wires_picture.log 2>&1
+$(5): $(1)/wires_picture.sha
+	@env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1)/$$(DESIGN_NAME).def PICTURE_PNG=$$@ \
+	  PICTURE_LAYERS="$$(FINAL_WIRES_LAYERS)" PICTURE_WIDTH=640 \
+	  openroad -no_init -no_splash -threads $$(NUM_CORES) -exit flow/picture.tcl > $(1)/wires_picture.log 2>&1
+endef
+
+$(eval $(call layout_outputs,$(FINAL_DIR),$(FINAL_DB),$(FINAL_GDS),$(FINAL_PICTURE),$(FINAL_WIRES_PICTURE),final))
 
 # continuous integration: the flow through global placement, which must time
 # every endpoint and match every constraint in each mode as sign-off reads

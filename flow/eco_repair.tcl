@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] eco_route.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
 read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -16,15 +17,6 @@ proc read_names {path} {
   set names [split [string trim [read $file]] \n]
   close $file
   return $names
-}
-
-proc eco_report {stage} {
-  puts "eco $stage:"
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns -max
-  report_tns -min
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
 eco_report before
@@ -69,22 +61,6 @@ foreach net [$block getNets] {
 }
 puts "eco: repair reaches [dict size $reach] cells and [dict size $reach_nets] nets"
 
-proc cell_masters {block} {
-  set masters {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  return $masters
-}
-
-proc cell_locations {block} {
-  set locations {}
-  foreach inst [$block getInsts] {
-    dict set locations [$inst getName] [$inst getLocation]
-  }
-  return $locations
-}
-
 set masters_before [cell_masters $block]
 set locations_before [cell_locations $block]
 set wires_before [wire_signatures $block]
@@ -120,55 +96,20 @@ foreach net $held_nets {
 }
 
 # only new and resized cells move in legalization
-set masters_after [cell_masters $block]
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [dict get $masters_after $name]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+legalize_changed $block $masters_before
 
 # nets whose pins were added, resized or moved lose their wires and are routed again
-set added_here {}
-set resized_here {}
-set touched {}
-set locations_after [cell_locations $block]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters_before $name]} {
-    lappend added_here $name
-  } elseif {[dict get $masters_before $name] ne [dict get $masters_after $name]} {
-    lappend resized_here $name
-  } elseif {[dict get $locations_before $name] eq [dict get $locations_after $name]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-set removed_here [lmap name [dict keys $masters_before] {
-  expr {[dict exists $masters_after $name] ? [continue] : $name}
-}]
+set changes [changed_cells $block $masters_before $locations_before]
+set added_here [dict get $changes added]
+set resized_here [dict get $changes resized]
+set removed_here [dict get $changes removed]
+set touched [dict get $changes touched]
 puts "eco repair: [llength $added_here] cells added, [llength $removed_here] removed,\
   [llength $resized_here] resized, [dict size $touched] nets rewired"
 
 set violations 0
 if {[dict size $touched] > 0 || [llength $removed_here] > 0} {
-  foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  unroute_nets [dict values $touched]
   global_route -end_incremental -congestion_report_file $results/congestion.rpt
   set violations [route_eco $block $results]
 } else {
@@ -181,14 +122,7 @@ if {[dict size $touched] > 0 || [llength $removed_here] > 0} {
 set rerouted_here [changed_wires $wires_before [wire_signatures $block]]
 
 # fill, connect and extract again
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/$::env(DESIGN_NAME).spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $results/$::env(DESIGN_NAME).spef
-}
+fill_and_extract $results
 eco_report after
 report_checks -path_delay max -corner slow -group_path_count 5 -format end
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
@@ -242,7 +176,4 @@ puts "eco figures: [dict get $figures added] cells added, [dict get $figures rem
   [dict get $figures resized] resized, [dict get $figures moved] moved, [llength $rerouted] nets rerouted,\
   $violations router violations"
 
-write_db $results/$::env(DESIGN_NAME).odb
-write_def $results/$::env(DESIGN_NAME).def
-write_verilog $results/$::env(DESIGN_NAME).v
-write_verilog -include_pwr_gnd $results/$::env(DESIGN_NAME)_power.v
+write_results $results

@@ -91,7 +91,7 @@ $(ECO_FINAL_DIR)/inputs.sha: $(ECO_FILL_DB) FORCE
 	$(call stamp,$(ECO_FILL_DB) $(ECO_FILL_DIR)/$(DESIGN_NAME).spef $(ECO_EDIT_DIR)/added.txt \
 	  $(ECO_START_SETUP_REPORT) $(ECO_START_HOLD_REPORT) \
 	  $(ECO_EDIT_DIR)/rerouted.txt $(ECO_EDIT_DIR)/start_cells.tsv $(ECO_EDIT_DIR)/route_drc.rpt $(SDC_INPUTS) \
-	  flow/corners.tcl flow/eco_route.tcl flow/eco_repair.tcl,$(call settings,$(ECO_SETTINGS) ROUTE_REPAIR_ROUNDS))
+	  flow/corners.tcl flow/eco_route.tcl flow/eco_common.tcl flow/eco_repair.tcl,$(call settings,$(ECO_SETTINGS) ROUTE_REPAIR_ROUNDS))
 
 $(ECO_FINAL_DB): $(ECO_FINAL_DIR)/inputs.sha
 	@echo "eco repair: $(ECO_FINAL_DIR)"
@@ -102,15 +102,8 @@ $(ECO_FINAL_DB): $(ECO_FINAL_DIR)/inputs.sha
 	  $(call run_layout,flow/eco_repair.tcl,$(ECO_FINAL_DIR)/repair.log)
 	@grep -h "^eco repair\|^eco figures" $(ECO_FINAL_DIR)/repair.log
 
-# the GDS, as the 1.0 rule makes it
-$(ECO_FINAL_DIR)/gds.sha: $(ECO_FINAL_DB) FORCE
-	$(call stamp,$(ECO_FINAL_DIR)/$(DESIGN_NAME).def flow/gds.py $(GDS_FILES),$(call settings,GDS_ALLOW_EMPTY))
-
-$(ECO_GDS): $(ECO_FINAL_DIR)/gds.sha
-	@env KLAYOUT_TECH=$(KLAYOUT_TECH) GDS_FILES="$(GDS_FILES)" GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" \
-	  GDS_DEF=$(ECO_FINAL_DIR)/$(DESIGN_NAME).def GDS_OUT=$@ $(PYTHON_EXE) flow/gds.py > $(ECO_FINAL_DIR)/gds.log 2>&1 \
-	  || { cat $(ECO_FINAL_DIR)/gds.log; rm -f $@; exit 1; }
-	@grep '^gds:' $(ECO_FINAL_DIR)/gds.log
+# the GDS, the timing and the pictures, by the rules of the 1.0 final layout
+$(eval $(call layout_outputs,$(ECO_FINAL_DIR),$(ECO_FINAL_DB),$(ECO_GDS),$(ECO_PICTURE),$(ECO_WIRES_PICTURE),eco))
 
 # extracted timing of the eco layout and of the 1.0 layout beside it, each
 # mode and corner in a session of its own. The rate modes of 1.0 are the
@@ -133,16 +126,6 @@ eco-timing: $(foreach run,$(filter-out $(ROUTED_TIMING),$(ECO_TIMING)),$(ECO_STA
 	    $$(awk '/^worst slack min/ { print $$4 }' $(ECO_FINAL_DIR)/timing_$$run.rpt); \
 	done
 
-$(ECO_FINAL_DIR)/timing_%.sha: $(ECO_FINAL_DB) FORCE
-	$(call stamp,$(ECO_FINAL_DB) $(SDC_INPUTS) flow/corners.tcl flow/routed_timing.tcl,\
-	  $(call settings,$(CORNER_SETTINGS) CLOCK_WIRE_LAYER SE_SCAN_ENABLE_FREE) $*)
-
-$(ECO_FINAL_DIR)/timing_%.rpt: $(ECO_FINAL_DIR)/timing_%.sha
-	@env INPUT_DB=$(ECO_FINAL_DB) SPEF_FILE=$(ECO_FINAL_DIR)/$(DESIGN_NAME).spef SDC_FILE=$(SDC_FILE) \
-	  SE_MODE=$(firstword $(subst _, ,$*)) TIMING_CORNER=$(lastword $(subst _, ,$*)) REPORT_FILE=$@ \
-	  $(call run_layout,flow/routed_timing.tcl,$(ECO_FINAL_DIR)/timing_$*.log)
-	@echo "eco timing $*: $$(head -4 $@ | tr '\n' ' ')"
-
 $(ECO_START_TIMING_DIR)/timing_%.sha: FORCE
 	$(call need_start,$(ECO_START_DB) $(ECO_START_SPEF))
 	$(call stamp,$(ECO_START_DB) $(ECO_START_SPEF) $(SDC_INPUTS) flow/corners.tcl flow/routed_timing.tcl,\
@@ -153,24 +136,6 @@ $(ECO_START_TIMING_DIR)/timing_%.rpt: $(ECO_START_TIMING_DIR)/timing_%.sha
 	  SE_MODE=$(firstword $(subst _, ,$*)) TIMING_CORNER=$(lastword $(subst _, ,$*)) REPORT_FILE=$@ \
 	  $(call run_layout,flow/routed_timing.tcl,$(ECO_START_TIMING_DIR)/timing_$*.log)
 	@echo "1.0 timing $*: $$(head -4 $@ | tr '\n' ' ')"
-
-# picture of the eco layout, from its DEF
-$(ECO_FINAL_DIR)/picture.sha: $(ECO_FINAL_DB) FORCE
-	$(call stamp,$(ECO_FINAL_DIR)/$(DESIGN_NAME).def flow/picture.tcl,)
-
-$(ECO_PICTURE): $(ECO_FINAL_DIR)/picture.sha
-	@env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FINAL_DIR)/$(DESIGN_NAME).def PICTURE_PNG=$@ \
-	  PICTURE_LAYERS="" PICTURE_WIDTH=640 \
-	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/picture.tcl > $(ECO_FINAL_DIR)/picture.log 2>&1
-
-# m6 and m7 alone, as the 1.0 picture of the wires
-$(ECO_FINAL_DIR)/wires_picture.sha: $(ECO_FINAL_DB) FORCE
-	$(call stamp,$(ECO_FINAL_DIR)/$(DESIGN_NAME).def flow/picture.tcl,$(call settings,FINAL_WIRES_LAYERS))
-
-$(ECO_WIRES_PICTURE): $(ECO_FINAL_DIR)/wires_picture.sha
-	@env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FINAL_DIR)/$(DESIGN_NAME).def PICTURE_PNG=$@ \
-	  PICTURE_LAYERS="$(FINAL_WIRES_LAYERS)" PICTURE_WIDTH=640 \
-	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/picture.tcl > $(ECO_FINAL_DIR)/wires_picture.log 2>&1
 
 # the eco netlist against the patched synthesis and the patched RTL
 eco-equiv: $(ECO_FINAL_DB)
