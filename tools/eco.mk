@@ -16,10 +16,5 @@ define run_netlist_equivalence
 @mkdir -p $(3)
 @env NETLIST_IN=$(1) NETLIST_OUT=$(3)/synthesized.v \
   $(LAYOUT_TOOL) -no_init -no_splash -threads $(NUM_CORES) -exit -log $(3)/synthesized.log tools/equiv_synthesized.tcl > /dev/null
-@env INPUT_DB=$(2) NETLIST_OUT=$(3)/layout.v \
-  $(LAYOUT_TOOL) -no_init -no_splash -threads $(NUM_CORES) -exit -log $(3)/layout.log tools/equiv_netlist.tcl > /dev/null
-@env RTL_FILES="$(5)" RTL_INCLUDE="$(6)" RTL_PARAMETERS="$(RTL_PARAMETERS)" \
-  tools/equiv.sh $(3) $(3)/synthesized.v $(3)/layout.v $(4) > $(3)/equiv.log 2>&1 \
-  || { grep Verdict $(3)/equiv.log; exit 1; }
-@grep Verdict $(3)/equiv.log
+$(call equivalence_with_layout,$(3),$(2),$(4),$(5),$(6))
 endef

@@ -31,6 +31,18 @@ define check_layout_log
 tools/check_layout_log.sh $(1)/sdc_read_$(2).log $(1)/check_setup_$(2).log
 endef
 
+# the layout database's netlist against $(1)/synthesized.v, already written,
+# and the RTL: $(1): folder, $(2): layout database, $(3): synthesis stages,
+# $(4): RTL files, $(5): include folders
+define equivalence_with_layout
+@env INPUT_DB=$(2) NETLIST_OUT=$(1)/layout.v \
+  $(LAYOUT_TOOL) -no_init -no_splash -threads $(NUM_CORES) -exit -log $(1)/layout.log tools/equiv_netlist.tcl > /dev/null
+@env RTL_FILES="$(4)" RTL_INCLUDE="$(5)" RTL_PARAMETERS="$(RTL_PARAMETERS)" \
+  tools/equiv.sh $(1) $(1)/synthesized.v $(1)/layout.v $(3) > $(1)/equiv.log 2>&1 \
+  || { grep Verdict $(1)/equiv.log; exit 1; }
+@grep Verdict $(1)/equiv.log
+endef
+
 # equivalence of a layout database's netlist with the RTL, through the
 # synthesized netlist as the floorplan holds it
 # $(1): floorplan database, $(2): layout database, $(3): folder
@@ -38,12 +50,7 @@ define run_equivalence
 @mkdir -p $(3)
 @env INPUT_DB=$(1) NETLIST_OUT=$(3)/synthesized.v \
   $(LAYOUT_TOOL) -no_init -no_splash -threads $(NUM_CORES) -exit -log $(3)/synthesized.log tools/equiv_netlist.tcl > /dev/null
-@env INPUT_DB=$(2) NETLIST_OUT=$(3)/layout.v \
-  $(LAYOUT_TOOL) -no_init -no_splash -threads $(NUM_CORES) -exit -log $(3)/layout.log tools/equiv_netlist.tcl > /dev/null
-@env RTL_FILES="$(RTL_FILES)" RTL_INCLUDE="$(RTL_INCLUDE)" RTL_PARAMETERS="$(RTL_PARAMETERS)" \
-  tools/equiv.sh $(3) $(3)/synthesized.v $(3)/layout.v $(SYNTH_DIR)/stages > $(3)/equiv.log 2>&1 \
-  || { grep Verdict $(3)/equiv.log; exit 1; }
-@grep Verdict $(3)/equiv.log
+$(call equivalence_with_layout,$(3),$(2),$(SYNTH_DIR)/stages,$(RTL_FILES),$(RTL_INCLUDE))
 endef
 
 # one run of the testbench: $(1) file list, $(2) run name, $(3) log
