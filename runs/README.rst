@@ -295,6 +295,26 @@ signoff`` also the sign-off deck's markers, of which only those in rules that st
      - not recorded
      - 0 (router); sign-off deck: 62,723 markers in stock rules only
      - 12,230
+   * - make signoff (release run)
+     - release 1.0 layout, clean clone of commit 2b15292, ``--release``
+     - whole sign-off of ``signoff/sheki_se.toml``, SIGNOFF PASS with the release bars
+     - +46.0
+     - 0
+     - +330.8
+     - +17.6 ps at FF
+     - not recorded
+     - 0 (router); sign-off deck: 62,648 markers in stock rules only
+     - 12,213
+   * - make signoff (release run)
+     - release 1.1, ECO layout of the same clone, ``--release``
+     - whole sign-off of ``signoff/sheki_se_eco1.toml``, SIGNOFF PASS with the release bars
+     - +45.1
+     - 0
+     - +330.0
+     - +17.6 ps at FF
+     - not recorded
+     - 0 (router); sign-off deck: 62,723 markers in stock rules only
+     - 12,230
 
 Records of the runs that decided something:
 

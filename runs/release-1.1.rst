@@ -185,6 +185,48 @@ commit 95494da (67 minutes) and compared its figures with that record::
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS sheki_se_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+Release run
+~~~~~~~~~~~
+
+Release 1.1 is commit 2b15292, the files of commit 95494da with the 1.0 rate-mode timing read from ``make
+final``, the formal task loop shared and each figure's run named. On a clean clone of it, with the lock
+copied beside it, ``make signoff SIGNOFF_FLAGS="--release -j 8"`` ran from 13:09 to 15:36 on 2026-12-21
+(147 minutes) and passed all 23 of its steps: the 1.0 flow (272 s), the ECO and its equivalence (322 s),
+the hand-off views and their checks with their failing cases, the sign-off command on each configuration,
+and the project's own checks on the ECO's layout, netlist and patched RTL with their failing cases, among
+them the patched testbench failing on the 1.0 RTL, the staging proof, the planted mutants, the mutant cases
+and the grant bound. The 1.0 and ECO final DEF, netlists and SPEF of that clone are equal byte for byte
+to those of a build from scratch with the files of commit 98198c8, and their GDS files are equal shape
+for shape (KLayout's layout comparison; the files differ in their date stamps). From its step logs (``build/signoff_steps/signoff.log`` and ``signoff_eco.log``)::
+
+   == signoff: make signoff-run
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        69 of 69 items passed, 1080 s
+   PASS  drc          3 of 3 items passed, 1691 s
+   PASS  mutants      2 of 2 items passed, 1980 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS sheki_se: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   == signoff passed in 3531 s
+   == signoff_eco: make signoff-run-eco
+   PASS  frozen       7 of 7 items passed, 281 s
+   PASS  slack        69 of 69 items passed, 882 s
+   PASS  drc          3 of 3 items passed, 1503 s
+           note: 62723 markers lie in 14 rules that stock blocks break too, and are not judged
+   PASS  mutants      2 of 2 items passed, 1736 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS sheki_se_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   == signoff_eco passed in 2876 s
+   ...
+   23 passed, 0 failed
+
+Both configurations compared their figures with ``runs/signoff.csv`` (the record check) and matched. The
+figures of the two runs: setup slack +46.0, +330.8 and +717.2 ps in full, reduced and shift at SS for 1.0,
+and +45.1, +330.0 and +717.2 ps for 1.1; hold +17.6 ps at FF for both; cell area 12,213 and 12,230 um2;
+power 101.0 and 101.1 mW; no router violation and no deck marker outside the stock rules (62,648 and
+62,723 markers in them); the ECO's figures 228 cells added, 76 removed, none moved or resized and 1,265
+nets rerouted.
+
 The worst setup path is the register file read of 1.0, from bank 4 to an egress data register, at +45.1
 ps (full, SS, with the scaled SS view: an estimate). The ECO's cones are not on it. None of the 50 mutants
 that the command drew fell in the changed logic.
