@@ -231,6 +231,48 @@ The worst setup path is the register file read of 1.0, from bank 4 to an egress 
 ps (full, SS, with the scaled SS view: an estimate). The ECO's cones are not on it. None of the 50 mutants
 that the command drew fell in the changed logic.
 
+DRC draws of the changed windows
+--------------------------------
+
+The deck runs on 51 of the die's 252 windows of about 10 um a draw, and the release run's draw of the ECO's
+layout chose the same 51 windows as its draw of the 1.0 layout. ``scripts/eco_windows.py`` lists the
+windows that hold a cell the ECO added, removed, resized or moved: 52, of which that draw reached 9.
+Seeds 5 to 35 were each started with ``signoff run signoff/sheki_se_eco1.toml --only drc --seed N`` on the
+working build of commit 98198c8, whose ECO GDS equals the release run's shape for shape, and stopped once
+they had written their clips (seeds 15, 18 and 35 were stopped before that and not read). Eight seeds,
+picked one after another for the most changed windows not yet drawn, then ran in full, three at a time
+with 5 jobs each, on 2026-12-21::
+
+   $PYTHON_EXE scripts/eco_windows.py 178.47 138.78 build/final/sheki_se.def build/eco1/final/sheki_se.def \
+     <release run> <seed 10> <seed 9> <seed 21> <seed 14> <seed 26> <seed 16> <seed 8> <seed 24>
+   changed cells lie in 52 windows
+   drawn: 52 of 52; not drawn:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Verdict
+     - Stock-rule markers (rules)
+     - Changed windows new to the draws above it
+   * - release run
+     - pass
+     - 62,723 (14)
+     - 9
+   * - seeds 10, 9, 21, 14
+     - pass each
+     - 63,415 to 64,686 (15 to 16)
+     - 15, 9, 6, 4
+   * - seeds 26, 16, 8, 24
+     - pass each
+     - 63,606 to 65,433 (13 to 16)
+     - 4, 2, 2, 1
+
+No draw found a violation outside the rules that stock blocks break too, so every window that holds a
+changed cell passed the deck. Together the nine draws reached 217 of the 252 windows of the ECO's layout.
+Wires of the 1,265 rerouted nets that leave these 52 windows were not traced, and the windows they cross
+are drawn only where a seed reached them.
+
 Mutants of the changed logic
 ----------------------------
 
