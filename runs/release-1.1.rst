@@ -231,6 +231,26 @@ The worst setup path is the register file read of 1.0, from bank 4 to an egress 
 ps (full, SS, with the scaled SS view: an estimate). The ECO's cones are not on it. None of the 50 mutants
 that the command drew fell in the changed logic.
 
+After the release
+~~~~~~~~~~~~~~~~~
+
+Commits after 2b15292 share procedures between the two ECO scripts (``flow/eco_common.tcl``), write the
+GDS, timing and pictures of both final layouts with one make template, share the equivalence macro, and
+move the tables that both sign-off configurations share into ``signoff/sheki_se.common.toml``. With the
+files of commit 65dbc7b, on the working build (built from scratch with the files of commit 98198c8, whose
+final DEF, netlists and SPEF of both layouts equal the release run's byte for byte), on 2026-12-21:
+
+- every step of ``make signoff`` but the two sign-off runs, one after another as ``scripts/signoff_steps.sh``
+  orders them, passed: 21 passed, 0 failed, in 1,574 s, the chain runs of the rate-switch test among them;
+- ``make signoff-run-eco SIGNOFF_FLAGS="--release -j 8"`` gave
+  ``SIGNOFF PASS sheki_se_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults`` in 2,373 s,
+  beside those steps;
+- ``make signoff-run SIGNOFF_FLAGS="--release -j 8"`` then gave
+  ``SIGNOFF PASS sheki_se: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` in 2,802 s.
+
+These runs were made on the working build, not on a clean clone, so the release run of commit 2b15292
+remains the one that signs off release 1.1.
+
 DRC draws of the changed windows
 --------------------------------
 
