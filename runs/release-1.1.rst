@@ -188,16 +188,18 @@ commit 95494da (67 minutes) and compared its figures with that record::
 Release run
 ~~~~~~~~~~~
 
-Release 1.1 is commit 2b15292, the files of commit 95494da with the 1.0 rate-mode timing read from ``make
-final``, the formal task loop shared and each figure's run named. On a clean clone of it, with the lock
+Release 1.1 is commit 2b15292, the files of commit 95494da with CI's core shares, the 1.0 rate-mode timing
+read from ``make final``, the formal task loop shared and each figure's run named. On a clean clone of it, with the lock
 copied beside it, ``make signoff SIGNOFF_FLAGS="--release -j 8"`` ran from 13:09 to 15:36 on 2026-12-21
 (147 minutes) and passed all 23 of its steps: the 1.0 flow (272 s), the ECO and its equivalence (322 s),
 the hand-off views and their checks with their failing cases, the sign-off command on each configuration,
 and the project's own checks on the ECO's layout, netlist and patched RTL with their failing cases, among
 them the patched testbench failing on the 1.0 RTL, the staging proof, the planted mutants, the mutant cases
 and the grant bound. The 1.0 and ECO final DEF, netlists and SPEF of that clone are equal byte for byte
-to those of a build from scratch with the files of commit 98198c8, and their GDS files are equal shape
-for shape (KLayout's layout comparison; the files differ in their date stamps). From its step logs (``build/signoff_steps/signoff.log`` and ``signoff_eco.log``)::
+to those of the working build, built from scratch with the flow files of commit 98198c8 (its 1.0 layout
+was built before the make template of commit aea923c was in place, by the same commands), and their GDS
+files are equal shape for shape (KLayout's layout comparison; the files differ in their date stamps).
+Excerpts of its step logs (``build/signoff_steps/signoff.log`` and ``signoff_eco.log``; lines left out)::
 
    == signoff: make signoff-run
    PASS  lock         2 of 2 items passed, 0 s
@@ -240,8 +242,8 @@ move the tables that both sign-off configurations share into ``signoff/sheki_se.
 files of commit 65dbc7b, on the working build (built from scratch with the files of commit 98198c8, whose
 final DEF, netlists and SPEF of both layouts equal the release run's byte for byte), on 2026-12-21:
 
-- every step of ``make signoff`` but the two sign-off runs, one after another as ``scripts/signoff_steps.sh``
-  orders them, passed: 21 passed, 0 failed, in 1,574 s, the chain runs of the rate-switch test among them;
+- every step of ``make signoff`` but the two sign-off runs, in the order of ``scripts/signoff_steps.sh`` and by
+  a scratch script that repeats its step list (not committed), passed: 21 passed, 0 failed, in 1,574 s, the chain runs of the rate-switch test among them;
 - ``make signoff-run-eco SIGNOFF_FLAGS="--release -j 8"`` gave
   ``SIGNOFF PASS sheki_se_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults`` in 2,373 s,
   beside those steps;
@@ -265,7 +267,8 @@ with 5 jobs each, on 2026-12-21::
 
    $PYTHON_EXE scripts/eco_windows.py 178.47 138.78 build/final/sheki_se.def build/eco1/final/sheki_se.def \
      <release run> <seed 10> <seed 9> <seed 21> <seed 14> <seed 26> <seed 16> <seed 8> <seed 24>
-   changed cells lie in 52 windows
+   changed cells lie in 52 windows: 2,8(2) 3,3(1) ...
+   ...
    drawn: 52 of 52; not drawn:
 
 .. list-table::
