@@ -4,9 +4,10 @@ Release 1.0
 ``make signoff SIGNOFF_FLAGS="--release -j 8"`` ran on a clean clone of commit a3d3301, with a copy of
 the locked limits beside it and ``build/`` linked to an empty cache folder. It rebuilt the design from
 the RTL to GDS and the hand-off views (714 s on 8 threads), checked the views (169 s, the cases 50 s),
-ran the sign-off command with the release bars (4,965 s), and then the project's own checks and their
-failing cases. All 16 steps passed in 7,253 s. CI ran on another clean clone of the same commit during
-the flow and the first part of the sign-off command, and DRC draws with other seeds ran beside it.
+ran the sign-off command with the release bars (4,965 s, about 83 minutes), and then the project's own
+checks and their failing cases. All 16 steps passed in 7,253 s (121 minutes). CI ran on another clean
+clone of the same commit during the flow and the first part of the sign-off command, and DRC draws with
+other seeds ran beside it.
 
 An earlier try with ``--record --release`` stopped at once: the command compares a release with the
 record and writes the record only in a run of its own. The release run therefore compared its figures
@@ -81,6 +82,18 @@ rate switch on the RTL (16 runs) and the final netlist (4 runs) with the same fi
 view check with every arc within 0.6 ps (4,606 figures in each of six views) and the LEF equal to the
 DEF on all 1,187 pins; and every failing case failing as expected.
 
+Closed in this release
+----------------------
+
+Release 1.0 closes the closure items: the register file views at SS and FF, the ECO stage,
+the port clock gates at the first branch level, the tests that answer the mutant survivors, the
+rate-switch and scan records, the coarse-feed IR estimate, and the corrected size and CI time. It also
+closes the two owed-slot faults (Owed slot: the request during a cut and the staging of an owing cell).
+The hand-off views are built by ``make handoff`` into ``build/handoff`` with a manifest, and ``make
+check-views`` holds them to the final layout (Hand-off views). The chip-level mux constraints are
+``constraints/sheki_se_clock_mux.sdc``, described with the fabric sequences in the Sheki-SE integration
+notes.
+
 DRC draws
 ---------
 
@@ -144,6 +157,14 @@ ran the mutant cases, since neither ``make signoff`` nor CI called them, so the 
 it. Commit 53abc69 mends both and adds ``make grant-bound``; ``make mutant-cases`` then passed whole on
 the release RTL. ``make signoff`` now runs ``make mutant-cases`` and ``make grant-bound`` as two more
 steps, which the release run did not have. Neither change touches the RTL or the layout.
+
+Clock-tree power
+----------------
+
+The clock-tree power of the port clock gates at the first branch level (5.63 mW against 4.13 in the
+sustained workload, 3.76 against 2.98 with idle ports, at TT) comes from the attempt runs on the
+placement of the first full pass (Port clock gates at the first branch level, section Clock-tree
+power). The tree of the released layout was not measured this way.
 
 Record
 ------

@@ -27,17 +27,25 @@ The patch ``eco/drained-rtl.patch`` adds one register to the scheduler, ``stagin
 set when staging was not still in the cycle before: a descriptor in the lane registers, a FIFO head
 held back, or a change of the token holder or of its reserved queues. The rate control clears its
 quiet counter whenever hold is clear, a beat or egress credit pulse is seen, or that register is
-set. The ``drained`` register's own condition is unchanged. ``ID`` reads 0x5345_0002. The review of
-the change before its RTL was written gave rows E1 to E8 of the design review, and the link model
-finds the lost credit with the 1.0 rule and passes with that of 1.1 (``doc/protocol.rst``).
+set. The ``drained`` register's own condition is unchanged. ``ID`` reads 0x5345_0002. The
+specification defines ``drained`` by quiet cycles counted only under hold and started again by any
+staging, held-back head or move of the reservation token, and derives its safety and its bound of
+1,312 cycles.
+
+The review of the change before its RTL was written gave rows E1 to E8 of the design review. It also
+corrected the lone-reset sequence, which now holds every other feeder of a downstream neighbor, and
+the wait that a fabric with 1.0 elements needs after ``drained`` (1,300 cycles, not 100). The link
+model (``make model``) finds the lost credit with the 1.0 rule, in a run that must fail, and passes
+every check with the rule of 1.1, deadlock included (Protocol models).
 
 ECO
 ---
 
 ``make eco-final`` runs four stages on ``build/final/sheki_se.odb`` of 1.0. The figures below come from
 its run on the working build with the files of commit 6038bb7, whose last stage ran at 07:35; the ECO's
-inputs have not changed since, and a clean clone of commit 1b8da3d built the same DEF, netlist and SPEF,
-byte for byte:
+inputs have not changed since. A clean clone of commit 1b8da3d rebuilt the 1.0 layout and the ECO's
+layout from the committed files in 10 minutes, and the DEF, netlist and SPEF of both were equal byte for
+byte to those of the working build:
 
 1. ``eco-changes``: the patched RTL is synthesized with the 1.0 settings, and the equivalence tool
    compares the 1.0 and the patched synthesized netlists register by register. The new register is
@@ -189,16 +197,18 @@ Release run
 ~~~~~~~~~~~
 
 Release 1.1 is commit 2b15292, the files of commit 95494da with CI's core shares, the 1.0 rate-mode timing
-read from ``make final``, the formal task loop shared and each figure's run named. On a clean clone of it, with the lock
-copied beside it, ``make signoff SIGNOFF_FLAGS="--release -j 8"`` ran from 13:09 to 15:36 on 2026-12-21
-(147 minutes) and passed all 23 of its steps: the 1.0 flow (272 s), the ECO and its equivalence (322 s),
-the hand-off views and their checks with their failing cases, the sign-off command on each configuration,
-and the project's own checks on the ECO's layout, netlist and patched RTL with their failing cases, among
-them the patched testbench failing on the 1.0 RTL, the staging proof, the planted mutants, the mutant cases
-and the grant bound. The 1.0 and ECO final DEF, netlists and SPEF of that clone are equal byte for byte
-to those of the working build, built from scratch with the flow files of commit 98198c8 (its 1.0 layout
-was built before the make template of commit aea923c was in place, by the same commands), and their GDS
-files are equal shape for shape (KLayout's layout comparison; the files differ in their date stamps).
+read from ``make final``, the formal task loop shared and each figure's run named. Its layouts are those
+of commit 95494da, the first whose ECO configuration passed with the release bars. On a clean clone of it,
+with the lock copied beside it, ``make signoff SIGNOFF_FLAGS="--release -j 8"`` ran from 13:09 to 15:36 on
+2026-12-21 (147 minutes) and passed all 23 of its steps: the 1.0 flow (272 s), the ECO and its equivalence
+(322 s), the hand-off views and their checks with their failing cases, the sign-off command on each
+configuration, and the project's own checks on the ECO's layout, netlist and patched RTL with their
+failing cases, among them the patched testbench failing on the 1.0 RTL, the staging proof, the planted
+mutants, the mutant cases and the grant bound. The 1.0 and ECO final DEF, netlists and SPEF of that clone
+are equal byte for byte to those of the working build, built from scratch with the flow files of commit
+98198c8 (its 1.0 layout was built before the make template of commit aea923c was in place, by the same
+commands), and their GDS files are equal shape for shape (KLayout's layout comparison; the files differ in
+their date stamps).
 Excerpts of its step logs (``build/signoff_steps/signoff.log`` and ``signoff_eco.log``; lines left out)::
 
    == signoff: make signoff-run
@@ -221,6 +231,9 @@ Excerpts of its step logs (``build/signoff_steps/signoff.log`` and ``signoff_eco
    == signoff_eco passed in 2876 s
    ...
    23 passed, 0 failed
+
+Of the 147 minutes, 59 went to the sign-off of the 1.0 layout, 48 to that of the ECO's layout and about
+15 to the flow, the ECO and the views before them.
 
 Both configurations compared their figures with ``runs/signoff.csv`` (the record check) and matched. The
 figures of the two runs: setup slack +46.0, +330.8 and +717.2 ps in full, reduced and shift at SS for 1.0,
@@ -381,3 +394,68 @@ reset with queues of 4, 18 s). A mutant counts as caught only where the same che
    * - Credit pulses after ``drained``, no wait
      - 82 in 16 runs (the patched test)
      - 0
+
+CI runs
+-------
+
+CI runs the function checks of the patched design (``signoff/sheki_se_eco1.toml``) beside those of
+1.0. Its own run on commit 2b15292, when that commit landed, passed in 1,045 s. These runs were made on
+clean clones, and the five with a result in the table ran with an empty home folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Result
+     - Time
+     - Load and setting
+   * - 2f25267
+     - not recorded
+     - 1,355 s
+     - the two function checks one after the other
+   * - 1b8da3d
+     - 8 passed, 0 failed
+     - 1,401 s
+     - beside the sign-off run of the ECO
+   * - 8e9b63e
+     - 8 passed, 0 failed
+     - 1,142 s
+     - the function checks side by side, the early sign-off on 8 jobs
+   * - fcb3355
+     - 8 passed, 0 failed
+     - 910 s
+     - beside the flow steps of the release run
+   * - 5ef7400
+     - 8 passed, 0 failed
+     - 1,116 s
+     - beside three DRC draws, with the shared sign-off tables
+   * - a1d4bf7
+     - 8 passed, 0 failed
+     - 750 s
+     - alone
+
+On the clean clones of commits 8e9b63e, fcb3355, 5ef7400 and a1d4bf7, with the two function checks side
+by side, CI took 750 to 1,142 s, close to its 20-minute aim. On a clean clone of commit a3d3301, release
+1.0, it had taken 837 s (Release 1.0, section CI).
+
+Open after the release
+----------------------
+
+- The drain times measured stay below the bound of 1,312 cycles. The load runs of the release run
+  drain within 77 cycles, and three direct runs added after the release (``drain_chain``,
+  ``drain_chain_reduced`` and ``token_chain``, on the working build of commit 097ae14) chain stagings
+  under hold across the FIFOs and reach 438 cycles, with 111 cells staged or discarded under hold. The
+  bound itself rests on the derivation in the specification and on the proof of ``make
+  eco-staging-still``, not on a run. ``drain_chain`` depends on the cycle in which hold lands and fails
+  ``case_setup`` when a chain does not form (Rate switch at the clock mux output, section Release 1.1).
+- The proof of the staging condition leaves out phase loads by a slot marker after ``drained`` and takes
+  the ingress ports' FIFO heads as an assumption (section Tests and proof).
+- The distribution-mode lone reset is reached only after a change from routing mode, since its state
+  needs every output at 16 cells.
+- Sign-off's mutant draw of the patched RTL left two of the three survivors of release 1.0 (100 and
+  104), with mutant 27 set aside by the command's own rule. None of its 50 mutants fell in the changed
+  logic, which the seven planted mutants cover (section Mutants of the changed logic).
+- DRC reached every window that holds a changed cell, but wires of rerouted nets outside those windows
+  were not traced (section DRC draws of the changed windows).
+- There is one level, so the ``levels`` check (flat timing across a hierarchy) does not apply to either
+  layout.
