@@ -581,14 +581,71 @@ The mux, its synchronizers and the clock pins sit at the middle of the north edg
 in the clock path. One tree is built from the mux output to every clk_core sink, so the skew is the
 same in both rate modes. The clock gate, OR cell and test mux take about 95 ps in SLVT (about 150 ps
 in RVT), so the tree is built for 325 ps from the mux output, and the specification's limits of 350
-ps from the mux and 420 ps from the pins both hold. The port clock gates sit at the first branch
-level, on the net of the root buffer beside the mux, and each drives a trunk of its own along the
-north band to its port's registers. The ungated registers hang below one top buffer on the same
-net, and delay buffers below the early branches keep skew within 80 ps. Port registers stand at the pins
-and within 30 ps of the mean clock arrival, because port budgets count from the mean arrival at the
-registers. Two trial trees on the placed design gave 37 to 54 ps of skew and 274 to 434 ps from the
-clock pins, so the limit of 420 ps from the pins, and with it the delay of the mux path, is the
-figure to watch.
+ps from the mux and 420 ps from the pins both hold. Where the port clock gates sit differs between
+releases (section Port clock gates). Port registers stand at the pins and within 30 ps of the mean
+clock arrival, because port budgets count from the mean arrival at the registers. Two trial trees on
+the placed design gave 37 to 54 ps of skew and 274 to 434 ps from the clock pins, so the limit of
+420 ps from the pins, and with it the delay of the mux path, is the figure to watch.
+
+Port clock gates
+----------------
+
+Each ingress and each egress port has one clock gate (``u_gate``, section Scan and clock gating),
+16 in all. The layout sizes them to ICGx4 in SLVT.
+
+Releases 1.0 and 1.1 hang the gates at the first branch level. Each gate is on the net of the root
+buffer beside the mux and drives a trunk of its own along the north band to its port's registers.
+The ungated registers hang below one top buffer on the same net, and delay buffers below the early
+branches keep skew within 80 ps. Both releases keep this tree, so that their layouts rebuild
+unchanged.
+
+Release 1.2 places each gate beside its own registers, as the last level of the tree that is shared
+with other registers:
+
+- The gate stands at the mean position of the registers that it gates and drives only them, through
+  a tree of its own. No ungated sink and no register of another port hangs below it.
+- One gate serves a port whose gated registers fit in a square of 50 um. A port that does not fit is
+  split in the RTL by a second ``se_clock_gate`` on the same enable and test enable for half of its
+  registers, so that synthesis, scan and equivalence see two gates like any other. The clock tree
+  stage stops on such a port and never clones a gate by itself.
+- The tree below each gate is built first. The gate then joins the one tree from the mux output as a
+  sink with that tree's latency, so its branch ends where the clock comes that much ahead of the
+  ungated registers around it. A gated branch whose registers still come 7 ps or more before the
+  ungated ones gets a delay buffer right below its gate.
+
+.. list-table:: Budgets with the gates beside their registers (release 1.2)
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Budget
+     - Rule
+   * - Insertion
+     - The gate's delay lies inside its branch, and the branch above the gate is shorter by the
+       latency below it. Gated and ungated registers therefore take the same insertion delay, and
+       the limits of 350 ps from the mux and 420 ps from the pins are spent as in a tree without
+       gates.
+   * - Skew
+     - Every gated branch is level with the ungated registers within 7 ps at the clock tree stage,
+       and skew is held to 80 ps over every clk_core register and SRAM clock pin in both rate modes
+       at SS and FF.
+   * - Enable
+     - The gate latches its enable while its clock is low and needs it settled before its own clock
+       rises. That edge comes the latency of the gate's tree (about 50 to 70 ps at SS) before its
+       registers' edge, against about 180 ps at the first branch level, so the enable path has
+       more time than in release 1.1. The hold check of the enable is against the gate's early edge,
+       which the later clock of the launching register helps.
+   * - Test enable
+     - ``scan_enable`` holds every gate open in mode ``shift``, whatever the port enables, so the
+       chains shift through the gated registers. It is static in each mode and held by case
+       analysis in sign-off; the flow leaves it free, so its paths to the gates are timed too.
+   * - Rate switch
+     - A gate passes only whole pulses of its clock, because it latches its enable while the clock
+       is low. A gate that closes during a switch cannot make a phase shorter than those at the mux
+       output, which stay at 500 ps or more (section Clock mux), wherever the gate sits in the tree.
+   * - Port registers
+     - The registers behind an ingress gate that take the data pins join the tree at the same mean
+       arrival as the ungated valid and framing registers, so every port register stays within 30 ps
+       of the mean, inside sign-off's 5% of the period (50 ps full rate, 67 ps reduced rate).
 
 Clock domain crossings
 ----------------------
@@ -671,7 +728,8 @@ itself uses.
 
 The clock gates (``se_clock_gate`` on ICGx1_ASAP7_75t_R, test enable on ``scan_enable``) stop each
 ingress port's input register and alignment buffer while valid is low on its pin and the buffer is
-empty, and each egress data register while its port is idle. Valid and framing state are never
+empty, and each egress data register while its port is idle. Their place in the clock tree is given
+in section Port clock gates. Valid and framing state are never
 gated. The bank read and write enables are held low while ``scan_enable`` is 1, so that a shift
 never reads or writes the banks with the shifting register contents.
 
