@@ -7,7 +7,9 @@ concrete cases through it and recomputing its budgets. The fixes are in ``doc/pl
 review of the settled rules gave rows S1 to S6. A reading of the first full pass (constraints,
 floorplan and clock scripts, run records and the routed picture) gave rows C1 to C9. The change of
 release 1.1 to ``drained`` was reviewed before its RTL was written, against the requirements, the
-specification and the proposed change alone, and gave rows E1 to E8. Tests are bench runs, named by
+specification and the proposed change alone, and gave rows E1 to E8. The change of release 1.2, the
+port clock gates beside their registers, was reviewed in the same way before its scripts changed, and
+gave rows G1 to G10; its runs are recorded in ``runs/release-1.2.rst``. Tests are bench runs, named by
 their ``+test`` argument, and rate-switch runs, named by their ``+direct`` argument. A row whose run
 needs the clock tree, routing or IR analysis is covered from the first full pass of the flow.
 
@@ -99,8 +101,12 @@ needs the clock tree, routing or IR analysis is covered from the first full pass
        the pins.
      - high
      - SLVT cells in the mux path, tree built for 325 ps, port clock gates at the first branch.
-     - ``make check-clock-tree`` on the final layout in both rate modes at SS and FF; the port
-       clock gates are still four and five buffers below the mux output, which is open
+       Outcome in release 1.2: the gates beside their registers, four and five buffers below the mux,
+       kept insertion within the limits (208.7 ps from the mux and 285.2 ps from the pins at SS), so a
+       deeper gate did not break the budget. Releases 1.0 and 1.1 keep the first-branch rule (G1 to
+       G10).
+     - ``make check-clock-tree`` on the final layout in both rate modes at SS and FF;
+       ``make r12-clock-tree`` on the layout of release 1.2
    * - R13
      - Egress budget taken against an ideal clock left 29 ps.
      - none
@@ -181,8 +187,8 @@ needs the clock tree, routing or IR analysis is covered from the first full pass
      - The gates hang on the net of the root buffer beside the mux, each with its own trunk of
        repeaters, and delay buffers balance the 17 branches. Skew, insertion and the port register
        spread stay within their targets; the tree's power rose by about a third in the sustained
-       workload.
-     - ``make check-clock-tree``, ``runs/clock-gates-first-branch.rst``
+       workload. Release 1.2 returns the gates to their registers (G1 to G10).
+     - ``make check-clock-tree``, ``runs/clock-gates-first-branch.rst``, ``runs/release-1.2.rst``
    * - C4
      - Seven mutants survived: a slot grant path, an occupancy compare, an upstream credit bit, two
        counter saturations, the APB response register and a second cell while a slot is owed.
@@ -301,3 +307,73 @@ needs the clock tree, routing or IR analysis is covered from the first full pass
      - Section Framing and the interface's table of requests that meet state that the descriptor
        leaves the FIFO at the cut and the granted slot stays with the port.
      - ``make owed-slot`` (trials that end the ``credits`` run)
+   * - G1
+     - An ingress port whose alignment buffer the placer pulls 55 um from the input register spans 54
+       by 16.5 um, more than the 50 um square. The split asked for a second gate in the RTL, which
+       release 1.2 does not change, found only at the clock tree stage, and a split of the data word
+       into halves leaves both halves as wide.
+     - medium
+     - A port is split by function, input register and alignment buffer, as an RTL patch in
+       ``eco/`` with its own equivalence run. The clock tree stage stops on a port that does not fit
+       and never clones a gate. Every port of the 1.2 layout fits (ingress 25.2 to 42.0 by 14.8 to
+       23.2 um, egress 14.8 to 29.6 by 10.5 to 45.9 um).
+     - Clock tree stage of ``make r12-final`` (span of each port)
+   * - G2
+     - A tree built for 325 ps behind a 95 ps mux path reaches 420 ps from the pins before the 5%
+       late derate and 441 ps with it.
+     - low
+     - The limits hold with the derate, which leaves 400 ps from the pins before it. The 1.2 layout
+       reaches 285.2 ps from the pins at SS.
+     - ``make r12-clock-tree``, sign-off ``clocks``
+   * - G3
+     - The balance corrected only early branches. A late gated branch, for a gate tapped too low,
+       had no rule, and a delay buffer could overshoot the 7 ps window.
+     - low
+     - A branch 7 ps or more late stops the clock tree stage. In the 1.2 layout every gated branch
+       came within 3 ps of the ungated registers at the tree stage, with no delay buffer.
+     - Clock tree stage of ``make r12-final``, ``make r12-clock-tree``
+   * - G4
+     - The enable's lead over the registers' edge was stated as the gate's tree alone, without the
+       gate's own delay.
+     - low
+     - The lead is the gate's delay and its tree's latency, 45 to 70 ps at SS in the 1.2 layout,
+       against about 180 ps at the first branch level.
+     - Sign-off ``slack`` (gating checks)
+   * - G5
+     - ``scan_enable`` reaches gates up to about 200 um from its pin, and sign-off holds it by case
+       analysis.
+     - none
+     - Not a fault. Where the flow leaves ``scan_enable`` free, its SDC bounds every path from it,
+       the gates' test enables included, by a maximum delay of 1 ns; sign-off's crossing table lists
+       it as static for each mode.
+     - ``make r12-scan-shift``, CI flow check
+   * - G6
+     - A split port has two gates, which the gate count of 16 and the one name ``u_gate`` did not
+       allow for.
+     - low
+     - Section Port clock gates counts 16 unless a port is split.
+     - None; no port of the 1.2 layout is split
+   * - G7
+     - A gated and an ungated register on one edge, both rate modes, SS and FF: setup at SS loses at
+       most 20.4 ps of derate on the unshared clock path, and hold at FF needs the repair of 1.1.
+     - none
+     - Not a fault. The tightest crossing, a bank read into an egress register, keeps its margin.
+     - Sign-off ``slack`` in every mode and corner
+   * - G8
+     - An enable that rises in the cycle before a cell's first beat, with the gate's edge 130 ps ahead
+       of its registers at most: 440 ps of the full-rate cycle remain after the 400 ps input delay.
+     - none
+     - Not a fault. The first beat is captured in both rate modes.
+     - ``+test=latency``, sign-off ``slack`` (gating checks)
+   * - G9
+     - Scan shift through a gate, and a rate switch while a gate closes.
+     - none
+     - Not a fault. ``scan_enable`` opens every gate in shift, and a gate removes only whole high
+       phases, so gated registers keep the mux output's phases of 500 ps or more.
+     - ``make r12-scan-shift``, ``make r12-rate-switch-netlist``
+   * - G10
+     - Ingress port registers behind a gate against the mean arrival: 27.8 ps with the attempt runs'
+       figures, against 50 ps at full rate and 67 ps at reduced rate.
+     - none
+     - Not a fault.
+     - Sign-off ``clocks`` (port registers)

@@ -591,7 +591,7 @@ Port clock gates
 ----------------
 
 Each ingress and each egress port has one clock gate (``u_gate``, section Scan and clock gating),
-16 in all. The layout sizes them to ICGx4 in SLVT.
+16 in all unless a port is split as below. The layout sizes them to ICGx4 in SLVT.
 
 Releases 1.0 and 1.1 hang the gates at the first branch level. Each gate is on the net of the root
 buffer beside the mux and drives a trunk of its own along the north band to its port's registers.
@@ -604,14 +604,20 @@ with other registers:
 
 - The gate stands at the mean position of the registers that it gates and drives only them, through
   a tree of its own. No ungated sink and no register of another port hangs below it.
-- One gate serves a port whose gated registers fit in a square of 50 um. A port that does not fit is
-  split in the RTL by a second ``se_clock_gate`` on the same enable and test enable for half of its
-  registers, so that synthesis, scan and equivalence see two gates like any other. The clock tree
-  stage stops on such a port and never clones a gate by itself.
+- One gate serves a port whose gated registers fit in a square of 50 um. In the layout of release
+  1.2 every port fits: the ingress ports' 512 gated registers span 25 to 42 um by 15 to 23 um, and
+  the egress ports' 64 span 15 to 30 um by 11 to 46 um. The clock tree stage stops on a port that
+  does not fit and never clones a gate by itself. Such a port would be split by function, its input
+  register on one gate and its alignment buffer on a second ``se_clock_gate`` with the same enable and
+  test enable, as an RTL patch in ``eco/`` with its own equivalence run, so that synthesis, scan and
+  equivalence see two gates like any other. The port then has two gates, and the count rises above
+  16.
 - The tree below each gate is built first. The gate then joins the one tree from the mux output as a
-  sink with that tree's latency, so its branch ends where the clock comes that much ahead of the
-  ungated registers around it. A gated branch whose registers still come 7 ps or more before the
-  ungated ones gets a delay buffer right below its gate.
+  sink whose latency is the gate's own delay and that of its tree, so its branch ends where the clock
+  comes that much ahead of the ungated registers around it. A gated branch whose registers still come
+  7 ps or more before the ungated ones gets a delay buffer (BUFx4f) right below its gate, one a
+  round. A branch that comes 7 ps or more after them stops the stage, since no buffer can take delay
+  out of a branch.
 
 .. list-table:: Budgets with the gates beside their registers (release 1.2)
    :header-rows: 1
@@ -623,17 +629,19 @@ with other registers:
      - The gate's delay lies inside its branch, and the branch above the gate is shorter by the
        latency below it. Gated and ungated registers therefore take the same insertion delay, and
        the limits of 350 ps from the mux and 420 ps from the pins are spent as in a tree without
-       gates.
+       gates. The limits hold with the 5% late derate, so the mux path and the tree have 400 ps
+       from the pins at SS before it.
    * - Skew
      - Every gated branch is level with the ungated registers within 7 ps at the clock tree stage,
        and skew is held to 80 ps over every clk_core register and SRAM clock pin in both rate modes
        at SS and FF.
    * - Enable
      - The gate latches its enable while its clock is low and needs it settled before its own clock
-       rises. That edge comes the latency of the gate's tree (about 50 to 70 ps at SS) before its
-       registers' edge, against about 180 ps at the first branch level, so the enable path has
-       more time than in release 1.1. The hold check of the enable is against the gate's early edge,
-       which the later clock of the launching register helps.
+       rises. That edge comes the gate's own delay and its tree's latency before its registers' edge,
+       45 to 70 ps at SS in the layout of release 1.2 (a delay buffer below the gate would add its
+       own), against about 180 ps at the first branch level, so the enable path has more time than
+       in release 1.1. The hold check of the enable is against the gate's early edge, which the later
+       clock of the launching register helps.
    * - Test enable
      - ``scan_enable`` holds every gate open in mode ``shift``, whatever the port enables, so the
        chains shift through the gated registers. It is static in each mode and held by case
