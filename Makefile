@@ -185,14 +185,25 @@ CTS_SETTINGS = $(CORNER_SETTINGS) MACRO_CLOCK_PINS CLOCK_BUFFERS CLOCK_ROOT_BUFF
   CLOCK_TRUNK_BUFFER CLOCK_TRUNK_PITCH CLOCK_DELAY_BUFFER CLOCK_BALANCE_STEP CLOCK_BALANCE_ROUNDS \
   SETUP_MARGIN HOLD_MARGIN SDC_FILE SE_MODE SE_SCAN_ENABLE_FREE
 
+# releases 1.0 and 1.1 hang the port clock gates at the first branch level;
+# release 1.2 sets CLOCK_GATE_PLAN = registers, with each gate beside its own
+# registers as a sink of the one tree
+CLOCK_GATE_PLAN ?= first_branch
+ifeq ($(CLOCK_GATE_PLAN),registers)
+CTS_SCRIPTS = flow/cts_port_gates.tcl
+CTS_SETTINGS := $(filter-out CLOCK_GATE_OFFSET CLOCK_TRUNK_BUFFER CLOCK_TRUNK_PITCH,$(CTS_SETTINGS)) CLOCK_GATE_SPAN
+else
+CTS_SCRIPTS = flow/cts.tcl flow/clock_gates.tcl
+endif
+
 $(CTS_DIR)/inputs.sha: $(PLACE_DB) FORCE
-	$(call stamp,$(PLACE_DB) $(SDC_INPUTS) flow/corners.tcl flow/cts.tcl flow/clock_gates.tcl,\
+	$(call stamp,$(PLACE_DB) $(SDC_INPUTS) flow/corners.tcl $(CTS_SCRIPTS),\
 	  $(call settings,$(CTS_SETTINGS)))
 
 $(CTS_DB): $(CTS_DIR)/inputs.sha
 	@echo "clock tree: $(CTS_DIR)"
 	@env RESULTS_DIR=$(CTS_DIR) INPUT_DB=$(PLACE_DB) SDC_FILE=$(SDC_FILE) \
-	  $(call run_layout,flow/cts.tcl,$(CTS_DIR)/cts.log)
+	  $(call run_layout,$(firstword $(CTS_SCRIPTS)),$(CTS_DIR)/cts.log)
 
 # global routing, with a last repair on the routed wires
 GLOBAL_ROUTE_SETTINGS = $(CORNER_SETTINGS) CLOCK_WIRE_LAYER ROUTING_LAYER_ADJUSTMENT UPPER_LAYERS \
@@ -402,3 +413,4 @@ include scripts/mutants.mk
 include scripts/eco.mk
 include scripts/eco_layout.mk
 include scripts/handoff.mk
+include scripts/r12.mk

@@ -93,6 +93,10 @@ export CLOCK_DELAY_BUFFER = BUFx4f_ASAP7_75t_SL
 export CLOCK_BALANCE_STEP = 7
 export CLOCK_BALANCE_ROUNDS = 8
 
+# port clock gates of release 1.2: each at the middle of its own registers,
+# which must fit in a square of 50 um, as a sink of the one tree
+export CLOCK_GATE_SPAN = 50
+
 # global route: a quarter of each layer kept back for the detailed router's
 # pin access and vias, but less on m5 to m7, which alone pass over the
 # register files, where there are no pins; a smaller setup margin than before

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """usage: check_views.py wrapper NETLIST DESIGN OUT
        check_views.py timing RUN NETLIST_FIGURES VIEW_FIGURES
-       check_views.py layout LEF DEF"""
+       check_views.py layout LEF DEF
+       check_views.py lef-pins LEF NEW_LEF"""
 
 import re
 import sys
@@ -292,6 +293,32 @@ def layout(lef_path, def_path):
     return 1 if failed else 0
 
 
+def lef_pins(old_path, new_path):
+    old = lef_macro(old_path)
+    new = lef_macro(new_path)
+    failed = 0
+    if (old["width"], old["height"]) != (new["width"], new["height"]):
+        fail("lef size: %.3f by %.3f um, now %.3f by %.3f um" % (
+            old["width"] / 1000, old["height"] / 1000, new["width"] / 1000, new["height"] / 1000))
+        failed += 1
+    for name in sorted(set(old["pins"]) | set(new["pins"])):
+        if name not in old["pins"] or name not in new["pins"]:
+            fail("lef pin %s: in the %s LEF only" % (name, "first" if name in old["pins"] else "second"))
+            failed += 1
+            continue
+        before, after = old["pins"][name], new["pins"][name]
+        for field in ("direction", "use"):
+            if before[field] != after[field]:
+                fail("lef pin %s: %s %s, now %s" % (name, field, before[field], after[field]))
+                failed += 1
+        if before["shapes"] != after["shapes"]:
+            fail("lef pin %s: %s, now %s" % (name, describe(sorted(before["shapes"] - after["shapes"])),
+                                            describe(sorted(after["shapes"] - before["shapes"]))))
+            failed += 1
+    print("RESULT lef pins: %s, %d pins, %d differences" % ("FAIL" if failed else "PASS", len(new["pins"]), failed))
+    return 1 if failed else 0
+
+
 def describe(shapes):
     if not shapes:
         return "none"
@@ -310,6 +337,8 @@ def main():
         return timing(*arguments)
     if command == "layout" and len(arguments) == 2:
         return layout(*arguments)
+    if command == "lef-pins" and len(arguments) == 2:
+        return lef_pins(*arguments)
     sys.exit(__doc__)
 
 

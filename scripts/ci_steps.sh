@@ -50,22 +50,23 @@ finish() {
 start views make views
 finish
 
-# independent of the flow: the function checks of 1.0 and of the patched design of release 1.1
+# independent of the flow: the function checks of the committed RTL of 1.0 and
+# of the patched RTL that releases 1.1 and 1.2 share
 start signoff_ci make signoff-ci CI_JOBS=$function_jobs
-start signoff_ci_eco make signoff-ci-eco CI_JOBS=$function_jobs
+start signoff_ci_r12 make signoff-ci-r12 CI_JOBS=$function_jobs
 start floorplan_case make check-floorplan-case
-start place make ci-place NUM_CORES=$layout_threads
+start place make r12-ci-place NUM_CORES=$layout_threads
 
-# on the global placement
+# on the global placement of the newest release's design
 ended=""
 while [ "$ended" != place ]; do
   finish
 done
-start signoff_early make signoff-early CI_JOBS=$early_jobs
+start signoff_early make signoff-early-r12 CI_JOBS=$early_jobs
 
 # the layout stages hash the thread count, so the equivalence takes the flow's
-start equivalence make ci-equiv NUM_CORES=$layout_threads
-start floorplan make check-floorplan
+start equivalence make r12-ci-equiv NUM_CORES=$layout_threads
+start floorplan make r12-ci-floorplan NUM_CORES=$layout_threads
 
 while [ ${#step_names[@]} -gt 0 ]; do
   finish
