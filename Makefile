@@ -414,3 +414,4 @@ include scripts/eco.mk
 include scripts/eco_layout.mk
 include scripts/handoff.mk
 include scripts/r12.mk
+include scripts/clock_power.mk

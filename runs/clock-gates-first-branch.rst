@@ -220,3 +220,16 @@ Sign-off was not run to the end on this layout: its ``clocks`` check alone, poin
 not finished after 45 minutes and was stopped. The port register spread above is the walk described,
 not sign-off's figure. The layout came from the kept placement, not from a synthesis with the new register
 file views, so a clean build may move the figures by a few ps.
+
+Correction
+----------
+
+The power figures above priced the ungated tree at about a third of the clock rate. The timer gives
+the mux output the activity that it carries from the source clocks through the mux gates, about 0.71
+transitions a cycle in mode ``full``, and the scratch script that made the table set only the gates'
+outputs. ``make clock-power`` (``scripts/clock_power.tcl``, committed with release 1.2) sets the mux
+output to the clock rate, and on the final layout of release 1.1 it gives 9.35 mW sustained, 7.37 mW
+with idle ports and 5.56 mW all idle. The same script without that setting gives 5.79, 3.81 and 1.97
+mW there, close to the "after" column above. The before and after columns were not measured again,
+since neither layout is kept; ``runs/release-1.2.rst`` compares release 1.1 with release 1.2 by the
+corrected method.
