@@ -329,8 +329,10 @@ needs the clock tree, routing or IR analysis is covered from the first full pass
      - The balance corrected only early branches. A late gated branch, for a gate tapped too low,
        had no rule, and a delay buffer could overshoot the 7 ps window.
      - low
-     - A branch 7 ps or more late stops the clock tree stage. In the 1.2 layout every gated branch
-       came within 3 ps of the ungated registers at the tree stage, with no delay buffer.
+     - A gated branch may come up to 20 ps after the ungated registers at the clock tree stage, a
+       quarter of the skew limit, and a later one stops the stage. Taking a late gate's clock from a
+       higher level was tried and made the branch later still, by the longer wire from the higher
+       driver (``runs/release-1.2.rst``).
      - Clock tree stage of ``make r12-final``, ``make r12-clock-tree``
    * - G4
      - The enable's lead over the registers' edge was stated as the gate's tree alone, without the

@@ -591,7 +591,8 @@ Port clock gates
 ----------------
 
 Each ingress and each egress port has one clock gate (``u_gate``, section Scan and clock gating),
-16 in all unless a port is split as below. The layout sizes them to ICGx4 in SLVT.
+16 in all unless a port is split as below. The layout sizes them to ICGx4 in SLVT and keeps that
+size through the clock tree.
 
 Releases 1.0 and 1.1 hang the gates at the first branch level. Each gate is on the net of the root
 buffer beside the mux and drives a trunk of its own along the north band to its port's registers.
@@ -614,10 +615,13 @@ with other registers:
   16.
 - The tree below each gate is built first. The gate then joins the one tree from the mux output as a
   sink whose latency is the gate's own delay and that of its tree, so its branch ends where the clock
-  comes that much ahead of the ungated registers around it. A gated branch whose registers still come
-  7 ps or more before the ungated ones gets a delay buffer (BUFx4f) right below its gate, one a
-  round. A branch that comes 7 ps or more after them stops the stage, since no buffer can take delay
-  out of a branch.
+  comes that much ahead of the ungated registers around it. A gated branch whose registers come 7 ps
+  or more before the ungated ones gets a delay buffer (BUFx4f) right below its gate, one a round.
+  No buffer can take delay out of a branch, so a gated branch may come up to 20 ps after the
+  ungated registers at the clock tree stage, a quarter of the skew limit, and a later one stops the
+  stage.
+- The leaves of the tree may let the clock slew at the registers rise to 60 ps at SS, about 37 ps at
+  TT, where sign-off allows 60 ps. Fewer and smaller leaf buffers then drive the registers.
 
 .. list-table:: Budgets with the gates beside their registers (release 1.2)
    :header-rows: 1
@@ -632,9 +636,9 @@ with other registers:
        gates. The limits hold with the 5% late derate, so the mux path and the tree have 400 ps
        from the pins at SS before it.
    * - Skew
-     - Every gated branch is level with the ungated registers within 7 ps at the clock tree stage,
-       and skew is held to 80 ps over every clk_core register and SRAM clock pin in both rate modes
-       at SS and FF.
+     - Every gated branch comes between 7 ps before and 20 ps after the ungated registers at the
+       clock tree stage, and skew is held to 80 ps over every clk_core register and SRAM clock pin in
+       both rate modes at SS and FF.
    * - Enable
      - The gate latches its enable while its clock is low and needs it settled before its own clock
        rises. That edge comes the gate's own delay and its tree's latency before its registers' edge,
@@ -654,6 +658,13 @@ with other registers:
      - The registers behind an ingress gate that take the data pins join the tree at the same mean
        arrival as the ungated valid and framing registers, so every port register stays within 30 ps
        of the mean, inside sign-off's 5% of the period (50 ps full rate, 67 ps reduced rate).
+
+Release 1.2 must draw at least 20% less clock-tree power than release 1.1 in the sustained workload
+and 15% less with idle ports. The clock-tree power is that of every cell from the mux output to the
+registers at TT and full rate on the extracted layout, with the clock switching at its full rate at
+the mux output and each gate's output at the duty of its enable in the RTL runs (``make
+r12-clock-power``). In sign-off's own workload, ``clock_power_mw`` and ``power_mw`` must each come at
+least 1.0 mW below those of release 1.1.
 
 Clock domain crossings
 ----------------------

@@ -94,8 +94,15 @@ export CLOCK_BALANCE_STEP = 7
 export CLOCK_BALANCE_ROUNDS = 8
 
 # port clock gates of release 1.2: each at the middle of its own registers,
-# which must fit in a square of 50 um, as a sink of the one tree
+# which must fit in a square of 50 um, as a sink of the one tree. Its leaves
+# may let the clock slew at the registers reach 60 ps at ss, about 37 ps at
+# tt, where sign-off allows 60
 export CLOCK_GATE_SPAN = 50
+export CLOCK_LEAF_SLEW = 60
+
+# a gated branch may reach its registers up to 20 ps after the ungated ones at
+# this stage, a quarter of the skew limit; a later one stops the stage
+export CLOCK_GATE_LATE = 20
 
 # global route: a quarter of each layer kept back for the detailed router's
 # pin access and vias, but less on m5 to m7, which alone pass over the

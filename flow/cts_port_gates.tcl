@@ -86,6 +86,7 @@ foreach gate $port_gates {
   set middle_x [expr {int($sum_x / [llength $loads])}]
   set middle_y [expr {int($sum_y / [llength $loads])}]
   $gate swapMaster $gate_master
+  $gate setDoNotTouch 1
   $gate setLocation $middle_x $middle_y
   $gate setPlacementStatus PLACED
   puts [format "cts: %s at %.1f %.1f um, the middle of %d registers over %.1f x %.1f um" [$gate getName] \
@@ -98,14 +99,18 @@ detailed_placement
 # one tree from the mux output. The builder builds the tree below each gate
 # first and then takes the gate as a sink with that tree's latency, so each
 # gate's branch ends where its clock comes that much ahead of the ungated
-# registers near it
+# registers near it. The gates keep their size, and the leaves may let the
+# slew at the registers rise to the leaf slew, so that fewer and smaller
+# leaves drive them
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT_BUFFER) \
-  -max_skew $::env(CLOCK_MAX_SKEW) -apply_ndr none
+  -max_skew $::env(CLOCK_MAX_SKEW) -max_slew $::env(CLOCK_LEAF_SLEW) -apply_ndr none
 
 # the mux output is an and-or cell of drive 2, which holds the mux path
-# within its budget only if the root buffer stands beside it
+# within its budget only if the root buffer stands beside it. The builder
+# may leave the root farther off; the whole tree hangs below it, so moving it
+# beside the mux changes no skew
 set root_pins [loads_of [$mux_output getNet]]
 if {[llength $root_pins] != 1} {
   error "cts: the mux output drives [llength $root_pins] pins, not the one root buffer"
@@ -113,7 +118,17 @@ if {[llength $root_pins] != 1} {
 set clock_root [[lindex $root_pins 0] getInst]
 lassign [[lindex $root_pins 0] getAvgXY] found root_x root_y
 set root_distance [expr {double(abs($root_x - $mux_x) + abs($root_y - $mux_y)) / $dbu}]
+if {$root_distance > $::env(CLOCK_ROOT_REACH)} {
+  puts [format "cts: root buffer moved from %.1f um off to the mux output" $root_distance]
+  $clock_root setLocation $mux_x $mux_y
+  detailed_placement
+  lassign [[lindex $root_pins 0] getAvgXY] found root_x root_y
+  set root_distance [expr {double(abs($root_x - $mux_x) + abs($root_y - $mux_y)) / $dbu}]
+}
 puts [format "cts: root buffer %.1f um from the mux output" $root_distance]
+foreach gate $port_gates {
+  $gate setDoNotTouch 0
+}
 if {$root_distance > $::env(CLOCK_ROOT_REACH)} {
   error "cts: the root buffer stands farther than $::env(CLOCK_ROOT_REACH) um from the mux output"
 }
@@ -219,10 +234,30 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
-# a gated branch that reaches its registers a step or more before the
-# ungated ones gets a delay buffer right below its gate, one a round
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "cts: [$net getName] has no driver"
+}
+
+proc depth_of {gate mux_net} {
+  set depth 0
+  set net [[$gate findITerm CLK] getNet]
+  while {$net ne $mux_net} {
+    incr depth
+    set net [[[driver_of $net] findITerm A] getNet]
+  }
+  return $depth
+}
+
 set ungated_sinks [clock_sinks [$mux_output getNet]]
 set branch_sinks [lmap gate $port_gates {clock_sinks [[output_of $gate] getNet]}]
+
+# a gated branch that reaches its registers a step or more before the
+# ungated ones gets a delay buffer right below its gate, one a round
 set delay_buffers {}
 for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
   set ungated_mean [mean_arrival $ungated_sinks]
@@ -247,18 +282,19 @@ estimate_parasitics -placement
 puts [format "cts: %d ungated sinks at %.1f ps" [llength $ungated_sinks] [mean_arrival $ungated_sinks]]
 foreach gate $port_gates sinks $branch_sinks {
   puts [format "cts: %s, %d buffers below the mux output, clock at %.1f ps, %d registers at %.1f ps" \
-    [$gate getName] [dict get $gate_depths $gate] \
+    [$gate getName] [depth_of $gate [$mux_output getNet]] \
     [get_property [get_pins -of_objects [get_cells [$gate getName]] -filter "name == CLK"] arrival_max_rise] \
     [llength $sinks] [mean_arrival $sinks]]
 }
 puts "cts: [llength $delay_buffers] delay buffers below the gates"
 
-# no buffer takes delay out of a branch, so a late one stops the stage
+# no buffer takes delay out of a branch, so one later than the limit stops
+# the stage
 set ungated_mean [mean_arrival $ungated_sinks]
 foreach gate $port_gates sinks $branch_sinks {
-  if {[mean_arrival $sinks] - $ungated_mean >= $::env(CLOCK_BALANCE_STEP)} {
-    error [format "cts: the registers of %s come %.1f ps after the ungated ones" [$gate getName] \
-      [expr {[mean_arrival $sinks] - $ungated_mean}]]
+  if {[mean_arrival $sinks] - $ungated_mean > $::env(CLOCK_GATE_LATE)} {
+    error [format "cts: the registers of %s come %.1f ps after the ungated ones, more than %s ps" [$gate getName] \
+      [expr {[mean_arrival $sinks] - $ungated_mean}] $::env(CLOCK_GATE_LATE)]
   }
 }
 

@@ -1,12 +1,12 @@
-# hand-off views for the chip, from the layout of the release: that of the eco
-# for release 1.1 (HANDOFF_LAYOUT_DIR=$(FINAL_DIR) gives those of 1.0). Each mode
-# and corner has a layout session of its own, which writes that Liberty view;
-# the slow sessions also write their mode's constraints, and full at slow the
-# abstract
-HANDOFF_LAYOUT_DIR ?= $(ECO_FINAL_DIR)
+# hand-off views for the chip, from the layout of the newest release, 1.2
+# (eco-handoff gives those of 1.1, HANDOFF_LAYOUT_DIR=$(FINAL_DIR) those of 1.0).
+# Each mode and corner has a layout session of its own, which writes that
+# Liberty view; the slow sessions also write their mode's constraints, and full
+# at slow the abstract
+HANDOFF_LAYOUT_DIR ?= $(R12_FINAL_DIR)
 HANDOFF_DB = $(HANDOFF_LAYOUT_DIR)/$(DESIGN_NAME).odb
 HANDOFF_LAYOUT_GDS = $(HANDOFF_LAYOUT_DIR)/$(DESIGN_NAME).gds
-HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_MODES = full reduced shift
 HANDOFF_CORNERS = slow fast
 HANDOFF_SESSIONS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))

@@ -6,10 +6,9 @@ R12_NAME = r12
 R12_DIR = $(BUILD)/$(R12_NAME)
 R12_BUILD = $(abspath $(R12_DIR))
 R12_FINAL_DIR = $(R12_DIR)/final
-R12_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(R12_BUILD) CLOCK_GATE_PLAN=registers \
-  HANDOFF_LAYOUT_DIR=$(R12_BUILD)/final
+R12_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(R12_BUILD) CLOCK_GATE_PLAN=registers
 
-.PHONY: r12-place r12-global-route r12-final r12-equiv r12-handoff r12-views r12-views-case r12-lef r12-lef-case \
+.PHONY: r12-place r12-global-route r12-final r12-equiv eco-handoff r12-lef r12-lef-case r12-bank-timing \
   r12-floorplan r12-floorplan-case r12-clock-tree r12-clock-tree-case r12-scan-shift r12-scan-shift-swap-case r12-four-state \
   r12-four-state-case r12-rate-switch-netlist r12-ci-place r12-ci-equiv r12-ci-floorplan signoff-run-r12 \
   signoff-ci-r12 signoff-early-r12
@@ -29,29 +28,25 @@ r12-equiv: r12-final
 	$(call run_netlist_equivalence,$(R12_DIR)/synth/$(DESIGN_NAME).v,$(R12_FINAL_DIR)/$(DESIGN_NAME).odb,\
 	  $(R12_DIR)/equiv,$(R12_DIR)/synth/stages,$(ECO_RTL_FILES),$(ECO_SRC)/rtl)
 
-# hand-off views of the 1.2 layout under build/r12/handoff, held to the layout
-r12-handoff: r12-final
-	@$(R12_MAKE) handoff
+# the 1.2 layout's files for the hand-off views, which make handoff takes by default
+$(R12_FINAL_DIR)/$(DESIGN_NAME).odb $(R12_FINAL_DIR)/$(DESIGN_NAME).gds: r12-final ;
 
-r12-views: r12-handoff
-	@$(R12_MAKE) check-views check-mux-constraints
-
-r12-views-case: r12-handoff
-	@$(R12_MAKE) check-views-case check-mux-constraints-case
+# the views of release 1.1, whose abstract the chip holds
+eco-handoff: eco-final
+	@$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT_DIR=$(ECO_FINAL_DIR) HANDOFF_DIR=$(ECO_DIR)/handoff
 
 # the chip's abstract must not change: the 1.2 LEF against that of 1.1, pin
 # for pin, and a copy with one pin moved must fail
-R12_LEF = $(R12_DIR)/handoff/$(DESIGN_NAME).lef
 R12_LEF_CASE = $(R12_DIR)/lef_case/$(DESIGN_NAME).lef
 
-r12-lef: r12-handoff handoff
-	@python3 scripts/check_views.py lef-pins $(HANDOFF_LEF) $(R12_LEF)
+r12-lef: handoff eco-handoff
+	@python3 scripts/check_views.py lef-pins $(ECO_DIR)/handoff/$(DESIGN_NAME).lef $(HANDOFF_LEF)
 
-r12-lef-case: r12-handoff handoff
+r12-lef-case: handoff eco-handoff
 	@mkdir -p $(dir $(R12_LEF_CASE))
-	@python3 scripts/bad_view.py $(VIEW_PIN_CASE).rule $(R12_LEF) $(R12_LEF_CASE)
-	@if python3 scripts/check_views.py lef-pins $(HANDOFF_LEF) $(R12_LEF_CASE) > $(dir $(R12_LEF_CASE))/check.log 2>&1; then \
-	  echo "lef case: a moved pin passed"; exit 1; fi
+	@python3 scripts/bad_view.py $(VIEW_PIN_CASE).rule $(HANDOFF_LEF) $(R12_LEF_CASE)
+	@if python3 scripts/check_views.py lef-pins $(ECO_DIR)/handoff/$(DESIGN_NAME).lef $(R12_LEF_CASE) \
+	  > $(dir $(R12_LEF_CASE))/check.log 2>&1; then echo "lef case: a moved pin passed"; exit 1; fi
 	@echo "lef case: failed as expected, $$(grep -c '^FAIL' $(dir $(R12_LEF_CASE))/check.log) difference(s)"
 
 # the project's own checks on the 1.2 layout and netlist, with their cases
@@ -83,6 +78,10 @@ r12-four-state-case: r12-final
 r12-rate-switch-netlist: r12-final
 	@$(R12_MAKE) rate-switch-netlist
 
+# the worst register file paths of the 1.2 layout in each mode and corner
+r12-bank-timing: r12-final
+	@$(R12_MAKE) bank-timing
+
 # continuous integration places the newest release's design
 r12-ci-place: eco-src
 	@$(R12_MAKE) ci-place
@@ -104,3 +103,41 @@ signoff-ci-r12: views eco-src
 signoff-early-r12: views
 	$(SIGNOFF) run signoff/sheki_se_r12.toml -j $(CI_JOBS) --early $(R12_DIR)/global_place/$(DESIGN_NAME).def \
 	  --out $(BUILD)/signoff_early_r12
+
+# clock-tree power of the 1.2 layout against the 1.1 layout's, by the same
+# method; 1.2 must draw at least these shares less in the two workloads
+R12_POWER_CUTS = sustained:20 idle_ports:15
+R12_POWER_BASE = $(BUILD)/clock_power/eco1_final/summary.tsv
+R12_POWER_NEW = $(BUILD)/clock_power/r12_final/summary.tsv
+
+# $(1): summary of the 1.1 layout, $(2): summary of the 1.2 layout
+define r12_power_compare
+awk -F '\t' -v cuts="$(R12_POWER_CUTS)" 'BEGIN { n = split(cuts, list, " "); \
+    for (i = 1; i <= n; i++) { split(list[i], pair, ":"); want[pair[1]] = pair[2] } } \
+  FNR == 1 { file++ } $$2 == "total" && FNR > 1 { if (file == 1) base[$$1] = $$7; else now[$$1] = $$7 } \
+  END { bad = 0; \
+    for (load in want) { \
+      if (!(load in base) || !(load in now) || base[load] <= 0) { print "FAIL clock power " load ": no figure"; bad = 1; continue } \
+      cut = 100 * (base[load] - now[load]) / base[load]; \
+      printf "FIGURE clock_power_cut_%s_pct %.1f (%.3f mW against %.3f)\n", load, cut, now[load], base[load]; \
+      if (cut < want[load]) { printf "FAIL clock power %s: %.1f%% less, at least %d%% needed\n", load, cut, want[load]; bad = 1 } \
+      else printf "PASS clock power %s: %.1f%% less, at least %d%%\n", load, cut, want[load] } \
+    exit bad }' $(1) $(2)
+endef
+
+.PHONY: r12-clock-power r12-clock-power-case
+
+r12-clock-power: r12-final eco-final
+	@$(MAKE) --no-print-directory clock-power
+	@$(MAKE) --no-print-directory clock-power CLOCK_POWER_DB=$(R12_FINAL_DIR)/$(DESIGN_NAME).odb \
+	  CLOCK_POWER_SPEF=$(R12_FINAL_DIR)/$(DESIGN_NAME).spef
+	@$(call r12_power_compare,$(R12_POWER_BASE),$(R12_POWER_NEW))
+
+# the 1.1 layout against itself saves nothing and must fail
+r12-clock-power-case: eco-final
+	@$(MAKE) --no-print-directory clock-power
+	@if $(call r12_power_compare,$(R12_POWER_BASE),$(R12_POWER_BASE)) > $(BUILD)/clock_power/case_compare.log; then \
+	  echo "clock power case: the 1.1 layout passed against itself"; exit 1; fi
+	@grep -q "^FAIL clock power sustained: 0.0% less" $(BUILD)/clock_power/case_compare.log \
+	  || { echo "clock power case: no failure for the sustained workload in $(BUILD)/clock_power/case_compare.log"; exit 1; }
+	@echo "clock power case: failed as expected ($$(grep -c ^FAIL $(BUILD)/clock_power/case_compare.log) workloads)"

@@ -27,27 +27,30 @@ step() {
 # release 1.0: the layout to GDS, which the eco of release 1.1 starts from
 step flow make final
 
-# release 1.1: the eco on the 1.0 layout, and the hand-off views of its layout
+# release 1.1: the eco on the 1.0 layout, the frozen start of release 1.2
 step eco make eco-final eco-equiv
-step handoff make handoff
-step views make check-views check-mux-constraints
-step views_case make check-views-case check-mux-constraints-case
 
-# the sign-off command on each layout, one at a time, since each takes most of the machine
-step signoff make signoff-run
-step signoff_eco make signoff-run-eco
+# release 1.2: the patched rtl through the whole flow, and the hand-off views of its layout and of 1.1's
+step r12 make r12-final r12-equiv
+step handoff make handoff eco-handoff
+step views make check-views check-mux-constraints r12-lef
+step views_case make check-views-case check-mux-constraints-case r12-lef-case
 
-# the project's own checks on the eco's layout, netlist and patched RTL, and their bad cases
-step floorplan make check-floorplan eco-floorplan
-step floorplan_case make check-floorplan-case
-step clock_tree make eco-clock-tree
-step clock_tree_case make check-clock-tree-case
-step scan_shift make eco-scan-shift
-step scan_shift_swap_case make eco-scan-shift-swap-case
-step four_state make eco-four-state
-step four_state_case make eco-four-state-case
+# the sign-off command on the 1.2 layout; releases 1.0 and 1.1 have signoff-run and signoff-run-eco
+step signoff make signoff-run-r12
+
+# the project's own checks on the 1.2 layout and netlist and on the patched RTL, and their bad cases
+step floorplan make r12-floorplan
+step floorplan_case make r12-floorplan-case
+step clock_tree make r12-clock-tree
+step clock_tree_case make r12-clock-tree-case
+step clock_power make r12-clock-power
+step scan_shift make r12-scan-shift
+step scan_shift_swap_case make r12-scan-shift-swap-case
+step four_state make r12-four-state
+step four_state_case make r12-four-state-case
 step rate_switch make eco-rate-switch
-step rate_switch_netlist make eco-rate-switch-netlist
+step rate_switch_netlist make r12-rate-switch-netlist
 step rate_switch_case make eco-rate-switch-case
 step rate_switch_release make eco-rate-switch-release
 step staging_still make eco-staging-still
