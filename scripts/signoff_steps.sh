@@ -45,6 +45,7 @@ step floorplan_case make r12-floorplan-case
 step clock_tree make r12-clock-tree
 step clock_tree_case make r12-clock-tree-case
 step clock_power make r12-clock-power
+step clock_power_case make r12-clock-power-case clock-power-case
 step scan_shift make r12-scan-shift
 step scan_shift_swap_case make r12-scan-shift-swap-case
 step four_state make r12-four-state
