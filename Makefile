@@ -65,12 +65,13 @@ final: $(FINAL_DB) final_timing gds final_picture
 # settings. The stamp is rewritten only when that hash changes, so a stage runs
 # again only when what it reads has changed, whatever the file dates say. The
 # hashes and settings go without the build folder's path, so that a build
-# folder given by another path reads the same.
+# folder given by another path reads the same. Each shell writes the new hash
+# to a file of its own, since steps that run side by side may stamp one stage.
 # $(1): input files, $(2): settings
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) | cut -d ' ' -f 1; echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@new=$@.$$$$.new; { sha256sum $(1) | cut -d ' ' -f 1; echo '$(2)'; } > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 endef
 settings = $(foreach name,$(1),$(name)=$(subst $(BUILD)/,,$($(name))))
 

@@ -45,9 +45,9 @@ finish() {
   fi
 }
 
-# the register file views first, since the flow and the function checks both
+# the register file views and the patched copy first, since the steps below
 # read them and would otherwise write them at the same time
-start views make views
+start views make views eco-src
 finish
 
 # independent of the flow: the function checks of the committed RTL of 1.0 and
