@@ -338,7 +338,7 @@ needs the clock tree, routing or IR analysis is covered from the first full pass
      - The enable's lead over the registers' edge was stated as the gate's tree alone, without the
        gate's own delay.
      - low
-     - The lead is the gate's delay and its tree's latency, 45 to 70 ps at SS in the 1.2 layout,
+     - The lead is the gate's delay and its tree's latency, 54 to 92 ps at SS in the 1.2 layout,
        against about 180 ps at the first branch level.
      - Sign-off ``slack`` (gating checks)
    * - G5

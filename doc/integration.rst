@@ -9,6 +9,35 @@ chip's software runs rate switches and lone resets as fabric-wide sequences, and
 few rules for the clock pins of every element. The element's behavior is specified in the Sheki-SE
 specification and its ports and registers in the Sheki-SE interface.
 
+Releases
+========
+
+Release 1.2 has the function, registers, ``ID`` (0x5345_0002), outline, pins and fabric sequences of
+release 1.1, so software and the chip's sequences cannot tell the two apart and need not. Its LEF
+equals that of 1.1 pin for pin (``make r12-lef``). What changes for the chip is the inside of the
+clock tree: the port clock gates stand beside their registers, the tree is shorter (at most 271 ps
+from the clock pins at SS, against 338 ps in 1.1), and the clock-tree power falls. The chip must
+take the timing views, netlist, parasitics and GDS of 1.2 together, and its own power budget for the
+block from the sign-off figures of 1.2 (Release 1.2: port clock gates beside their registers). A
+chip that keeps the views of 1.1 for a 1.2 block times its ports against the wrong clock arrivals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Release
+     - ``ID``
+     - Change
+   * - 1.0
+     - 0x5345_0001
+     - First release
+   * - 1.1
+     - 0x5345_0002
+     - ``STATUS.drained`` waits for the credits still to come, by a functional ECO on the 1.0 layout
+   * - 1.2
+     - 0x5345_0002
+     - The 1.1 function in a new layout with the port clock gates beside their registers
+
 Outline and pins
 ================
 
@@ -85,8 +114,9 @@ built from the mux output clocks every register and register file in both rate m
 The block adds at most 420 ps of insertion from its clock pins to its registers, the
 specification's limit. The port budgets below count from the mean clock arrival at the port
 registers, which the hand-off constraints resolve at the slow corner to the register nearest the
-mean. The table gives that register's arrival after the clock pin on the final layout, midway
-between its early and late arrival.
+mean. The table gives that register's arrival after the clock pin on the final layout of release
+1.1, midway between its early and late arrival. The tree of release 1.2 is shorter, and its
+arrivals are those that its own views carry.
 
 .. list-table:: Mean clock arrival at the port registers, from the clock pin (ps)
    :header-rows: 1
@@ -394,9 +424,9 @@ must treat as a black box.
 Hand-off views
 ==============
 
-``make handoff`` writes the views into ``build/handoff`` from the final layout of release 1.1, the
-layout of the functional ECO on the 1.0 layout (``HANDOFF_LAYOUT_DIR=build/final`` gives those of
-1.0), each Liberty view in a layout session of its own, and a manifest (``manifest.csv``) that names
+``make handoff`` writes the views into ``build/handoff`` from the final layout of release 1.2
+(``make eco-handoff`` writes those of 1.1 into ``build/eco1/handoff``, and
+``HANDOFF_LAYOUT_DIR=build/final`` gives those of 1.0), each Liberty view in a layout session of its own, and a manifest (``manifest.csv``) that names
 each file, what it is, the run and stage stamp that made it, the commit of the checkout and the
 file's SHA-256.
 

@@ -260,7 +260,7 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x5345_0002 (release 1.1), 0x5345_0001 (release 1.0)
+     - 0x5345_0002 (releases 1.1 and 1.2), 0x5345_0001 (release 1.0)
      - fixed
    * - 0x004
      - ``CONTROL``

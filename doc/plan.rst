@@ -642,7 +642,7 @@ with other registers:
    * - Enable
      - The gate latches its enable while its clock is low and needs it settled before its own clock
        rises. That edge comes the gate's own delay and its tree's latency before its registers' edge,
-       45 to 70 ps at SS in the layout of release 1.2 (a delay buffer below the gate would add its
+       54 to 92 ps at SS in the layout of release 1.2 (a delay buffer below the gate would add its
        own), against about 180 ps at the first branch level, so the enable path has more time than
        in release 1.1. The hold check of the enable is against the gate's early edge, which the later
        clock of the launching register helps.
