@@ -35,3 +35,21 @@ sheki_se_eco1,setup_slack_ns,0.045063
 sheki_se_eco1,synth_cells,73941
 sheki_se_eco1,timed_endpoints,92519
 sheki_se_eco1,wire_length_um,545852
+sheki_se_r12,bench_cycles,8736
+sheki_se_r12,bench_egress_gbps,512
+sheki_se_r12,bench_latency_cycles,18
+sheki_se_r12,bench_window_end_ns,4728
+sheki_se_r12,bench_window_start_ns,2728
+sheki_se_r12,cell_area_um2,12094.8
+sheki_se_r12,core_area_um2,23416.2
+sheki_se_r12,die_area_um2,24768.1
+sheki_se_r12,excepted_endpoints,434
+sheki_se_r12,exceptions,14
+sheki_se_r12,hold_slack_ns,0.01712
+sheki_se_r12,max_delays_ns,1
+sheki_se_r12,period_ns,1
+sheki_se_r12,power_mw,99.5236
+sheki_se_r12,setup_slack_ns,0.049009
+sheki_se_r12,synth_cells,73941
+sheki_se_r12,timed_endpoints,92519
+sheki_se_r12,wire_length_um,541981
