@@ -316,6 +316,37 @@ signoff`` also the sign-off deck's markers, of which only those in rules that st
      - 0 (router); sign-off deck: 62,723 markers in stock rules only
      - 12,230
 
+   * - 1.2 attempt 1 (19:08)
+     - release 1.2, patched RTL, gates at their registers, builder's gate sizes, commit b30c06f
+     - final, with ``make signoff-run-r12`` (``--record``)
+     - +42.0
+     - 0
+     - not recorded
+     - +17.5 ps at FF
+     - 0
+     - 0 (router); sign-off deck: stock rules only; goals missed (clock power 6.23 mW, power 100.20 mW)
+     - 12,064
+   * - 1.2 attempt 2 (19:36)
+     - as attempt 1, gates held at ICGx4, scratch copy of the files of b30c06f with that change
+     - final
+     - +37.8 (flow)
+     - 0
+     - +288.4 (flow)
+     - +17.8 ps at FF (flow)
+     - not recorded
+     - not recorded
+     - not recorded
+   * - 1.2 attempt 3 (19:59)
+     - as attempt 2, leaves at 60 ps of slew, root beside the mux, commit 80cff02
+     - final, with ``make signoff-run-r12`` (``--record``)
+     - +49.0
+     - 0
+     - +352.6
+     - +17.1 ps at FF
+     - 0
+     - 0 (router); sign-off deck: 63,386 markers in stock rules only; SIGNOFF PASS
+     - 12,095
+
 Records of the runs that decided something:
 
 - ``synthesis-queue-depth.rst``: the size at queue depths 32 and 16, and the choice of 16
@@ -342,6 +373,8 @@ Records of the runs that decided something:
 - ``owed-slot-fix.rst``: the slot request during a cut and the staging of an owing cell, the two RTL faults and their trials
 - ``release-1.1.rst``: the change of ``drained`` as a functional ECO on the 1.0 layout, its tests and proof, and its
   sign-off
+- ``release-1.2.rst``: the port clock gates beside their registers, the clock-tree power baseline, three attempts,
+  the sign-off of the 1.2 layout and its DRC draws
 
 ``signoff.csv`` holds the main figures of the last whole run, written by the sign-off command itself
 (``make signoff SIGNOFF_FLAGS=--record``); its record check compares later runs with it.

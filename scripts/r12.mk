@@ -10,7 +10,7 @@ R12_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(R12_BUILD) CLOCK_G
 
 .PHONY: r12-place r12-global-route r12-final r12-equiv eco-handoff r12-lef r12-lef-case r12-bank-timing \
   r12-floorplan r12-floorplan-case r12-clock-tree r12-clock-tree-case r12-scan-shift r12-scan-shift-swap-case r12-four-state \
-  r12-four-state-case r12-rate-switch-netlist r12-ci-place r12-ci-equiv r12-ci-floorplan signoff-run-r12 \
+  r12-four-state-case r12-rate-switch-netlist r12-wires-picture r12-ci-place r12-ci-equiv r12-ci-floorplan signoff-run-r12 \
   signoff-ci-r12 signoff-early-r12
 
 r12-place: eco-src
@@ -78,6 +78,10 @@ r12-four-state-case: r12-final
 
 r12-rate-switch-netlist: r12-final
 	@$(R12_MAKE) rate-switch-netlist
+
+# the picture of the 1.2 layout's wires on m6 and m7
+r12-wires-picture: r12-final
+	@$(R12_MAKE) final_wires_picture
 
 # the worst register file paths of the 1.2 layout in each mode and corner
 r12-bank-timing: r12-final
