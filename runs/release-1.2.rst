@@ -291,7 +291,8 @@ CI passed with an empty home folder on clean clones of commit 90017b9, in 604 s,
 commit e03eec4 after the release run, in 512 s (8 passed, 0 failed each). It places the patched design
 of 1.2 with two threads, and runs its early sign-off and the equivalence of its placed netlist with the
 patched RTL. A first try on commit 04d052c failed two steps that made the patched copy at the same
-time, which commit dffb414 mended.
+time, which commit dffb414 mended. After the records landed, CI passed on a clean clone of commit
+7b83679 in 481 s.
 
 DRC draws
 ---------
