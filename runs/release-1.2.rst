@@ -97,6 +97,15 @@ Attempts
 Each attempt ran the flow from the same placement through fill, extraction and the timing ECO stage.
 Tree power is ``make clock-power``; sign-off's figures are its ``power`` check.
 
+Before attempt 1, a script that built the ungated tree and each gate's tree apart and then hung each
+gate on the ungated net whose clock came its branch's latency ahead was tried at the tree stage, on
+the placement of 1.0. The ungated tree's levels came 35 to 50 ps apart (178, 228, 266 and 300 ps from
+the clock pins at SS), while the gates' own trees took 70 to 138 ps, so most gates could only join the
+first level, 90 to 190 um away, and the long wires loaded that level: the ungated registers came 50 ps
+later. With a buffer at each join the latest fitting net was too early for one gate and none fitted
+another, and the stage stopped. That way was dropped for the builder's, which takes each gate as a
+sink with its tree's latency.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 14 14 14 28
