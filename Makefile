@@ -191,11 +191,11 @@ CTS_SETTINGS = $(CORNER_SETTINGS) MACRO_CLOCK_PINS CLOCK_BUFFERS CLOCK_ROOT_BUFF
 # registers as a sink of the one tree
 CLOCK_GATE_PLAN ?= first_branch
 ifeq ($(CLOCK_GATE_PLAN),registers)
-CTS_SCRIPTS = flow/cts_port_gates.tcl
+CTS_SCRIPTS = flow/cts_port_gates.tcl flow/clock_tree_common.tcl
 CTS_SETTINGS := $(filter-out CLOCK_GATE_OFFSET CLOCK_TRUNK_BUFFER CLOCK_TRUNK_PITCH,$(CTS_SETTINGS)) CLOCK_GATE_SPAN \
   CLOCK_LEAF_SLEW CLOCK_GATE_LATE
 else
-CTS_SCRIPTS = flow/cts.tcl flow/clock_gates.tcl
+CTS_SCRIPTS = flow/cts.tcl flow/clock_gates.tcl flow/clock_tree_common.tcl
 endif
 
 $(CTS_DIR)/inputs.sha: $(PLACE_DB) FORCE
@@ -291,19 +291,24 @@ gds: $(FINAL_GDS)
 final_timing: $(foreach run,$(ROUTED_TIMING),$(FINAL_DIR)/timing_$(run).rpt)
 
 
-# worst register file paths of the final layout, each mode and corner in a session of its own
+# worst paths of one kind in a final layout, each mode and corner in a session of
+# its own: $(1) script, $(2) database, $(3) folder, $(4) start of the summary lines
+define path_reports
+@mkdir -p $(3)
+@for run in $(ROUTED_TIMING); do \
+  env INPUT_DB=$(2) SPEF_FILE=$(2:.odb=.spef) SDC_FILE=$(SDC_FILE) SE_MODE=$${run%_*} TIMING_CORNER=$${run#*_} \
+    $(call run_layout,$(1),$(3)/$$run.log) || { tail -3 $(3)/$$run.log; exit 1; }; \
+  grep "^$(4)" $(3)/$$run.log; \
+done
+endef
+
+# worst register file paths of the final layout
 BANK_TIMING_DB ?= $(FINAL_DB)
 BANK_TIMING_DIR ?= $(FINAL_DIR)/banks
 
 .PHONY: bank-timing
 bank-timing: views
-	@mkdir -p $(BANK_TIMING_DIR)
-	@for run in $(ROUTED_TIMING); do \
-	  env INPUT_DB=$(BANK_TIMING_DB) SPEF_FILE=$(BANK_TIMING_DB:.odb=.spef) SDC_FILE=$(SDC_FILE) \
-	    SE_MODE=$${run%_*} TIMING_CORNER=$${run#*_} \
-	    $(call run_layout,flow/bank_timing.tcl,$(BANK_TIMING_DIR)/$$run.log) || exit 1; \
-	  grep "^bank " $(BANK_TIMING_DIR)/$$run.log; \
-	done
+	$(call path_reports,flow/bank_timing.tcl,$(BANK_TIMING_DB),$(BANK_TIMING_DIR),bank )
 
 # pictures of the routed layout: the floorplan, with the banks, the standard
 # cells and the pins of each edge, and the wires of m6, the only horizontal

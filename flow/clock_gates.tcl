@@ -25,15 +25,6 @@ foreach iterm [$mux_net getITerms] {
 [$clock_root findITerm A] connect $mux_net
 [$clock_root findITerm Y] connect $root_net
 
-proc output_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  error "clock gates: [$inst getName] has no output"
-}
-
 # the port gates stay on the root net and the other sinks move to an ungated
 # top, so that no buffer comes between the root and a gate
 set port_gates {}

@@ -1,18 +1,10 @@
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] clock_tree_common.tcl]
 read_db $::env(INPUT_DB)
 read_sdc $::env(SDC_FILE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-proc output_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  error "cts: [$inst getName] has no output"
-}
 
 proc loads_of {net} {
   lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}
@@ -22,21 +14,7 @@ proc is_gate {inst} {
   string match $::env(CLOCK_GATE_CELLS) [[$inst getMaster] getName]
 }
 
-# register file clock pins leave the net while the tree is built, as in
-# flow/cts.tcl, and join the ungated tree next to them afterwards
-set sram_clock_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $::env(MACRO_NAME)} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] in $::env(MACRO_CLOCK_PINS)} {
-      lappend sram_clock_pins $iterm
-      $iterm disconnect
-    }
-  }
-}
-puts "cts: [llength $sram_clock_pins] register file clock pins held off the tree"
+set sram_clock_pins [hold_sram_clock_pins]
 
 set mux_output ""
 foreach inst [$block getInsts] {
@@ -166,37 +144,7 @@ foreach gate $port_gates {
   }
 }
 
-# each register file gets a leaf buffer of its own beside its clock pins, fed
-# from the net of the nearest ungated leaf, as in flow/cts.tcl; a leaf below a
-# port gate would stop the bank whenever that port is idle
-set sram_buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
-foreach sram [lsort -unique [lmap iterm $sram_clock_pins {$iterm getInst}]] {
-  set pins [lmap iterm $sram_clock_pins {expr {[$iterm getInst] eq $sram ? $iterm : [continue]}}]
-  lassign [[lindex $pins 0] getAvgXY] found x y
-  set parent ""
-  set parent_distance 0
-  foreach leaf $leaf_parents {
-    lassign $leaf net leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$parent eq "" || $distance < $parent_distance} {
-      set parent $net
-      set parent_distance $distance
-    }
-  }
-  set name [string map {. _ [ _ ] _ \\ {}} [$sram getName]]
-  set buffer [odb::dbInst_create $block $sram_buffer_master clkbuf_${name}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clknet_${name}]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  foreach iterm $pins {
-    $iterm connect $net
-  }
-  puts [format "cts: %s clocked from %s, %.1f um from a leaf" [$sram getName] [$parent getName] \
-    [expr {double($parent_distance) / $dbu}]]
-}
+hang_sram_clock_pins $sram_clock_pins $leaf_parents
 global_connect
 detailed_placement
 
@@ -224,14 +172,6 @@ proc clock_sinks {net} {
     }
   }
   return $sinks
-}
-
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
 }
 
 proc driver_of {net} {

@@ -232,6 +232,28 @@ def side(shape, width, height):
     return sides[0] if len(sides) == 1 else "die" if not sides else "corner"
 
 
+def pin_differences(label, first, second, first_name, second_name):
+    """fails each pin that is missing from one view or differs in direction, use, layer or shape"""
+    failed = 0
+    for name in sorted(set(first) | set(second)):
+        if name not in first or name not in second:
+            fail("%s pin %s: in the %s only" % (label, name, first_name if name in first else second_name))
+            failed += 1
+            continue
+        ours, theirs = first[name], second[name]
+        for field in ("direction", "use"):
+            if ours[field] != theirs[field]:
+                fail("%s pin %s: %s %s in the %s, %s in the %s" % (label, name, field, ours[field], first_name,
+                                                              theirs[field], second_name))
+                failed += 1
+        if ours["shapes"] != theirs["shapes"]:
+            fail("%s pin %s: position or layer differs, %s %s, %s %s" % (
+                label, name, first_name, describe(sorted(ours["shapes"] - theirs["shapes"])),
+                second_name, describe(sorted(theirs["shapes"] - ours["shapes"]))))
+            failed += 1
+    return failed
+
+
 def layout(lef_path, def_path):
     lef = lef_macro(lef_path)
     layout = def_layout(def_path)
@@ -248,23 +270,10 @@ def layout(lef_path, def_path):
     print("FIGURE layout size: LEF %.3f by %.3f um, DEF %.3f by %.3f um" % (
         lef["width"] / 1000, lef["height"] / 1000, width / 1000, height / 1000))
 
+    failed += pin_differences("layout", lef["pins"], layout["pins"], "LEF", "DEF")
     counts = {}
-    for name in sorted(set(lef["pins"]) | set(layout["pins"])):
-        if name not in lef["pins"] or name not in layout["pins"]:
-            fail("layout pin %s: in the %s only" % (name, "LEF" if name in lef["pins"] else "DEF"))
-            failed += 1
-            continue
-        ours, theirs = lef["pins"][name], layout["pins"][name]
-        for field in ("direction", "use"):
-            if ours[field] != theirs[field]:
-                fail("layout pin %s: %s %s in the LEF, %s in the DEF" % (name, field, ours[field], theirs[field]))
-                failed += 1
-        if ours["shapes"] != theirs["shapes"]:
-            fail("layout pin %s: position or layer differs, LEF %s, DEF %s" % (
-                name, describe(sorted(ours["shapes"] - theirs["shapes"])),
-                describe(sorted(theirs["shapes"] - ours["shapes"]))))
-            failed += 1
-        for shape in theirs["shapes"]:
+    for name in sorted(set(lef["pins"]) & set(layout["pins"])):
+        for shape in layout["pins"][name]["shapes"]:
             key = (side(shape, width, height), shape[0])
             counts[key] = counts.get(key, 0) + 1
     for (edge, layer), count in sorted(counts.items()):
@@ -301,20 +310,7 @@ def lef_pins(old_path, new_path):
         fail("lef size: %.3f by %.3f um, now %.3f by %.3f um" % (
             old["width"] / 1000, old["height"] / 1000, new["width"] / 1000, new["height"] / 1000))
         failed += 1
-    for name in sorted(set(old["pins"]) | set(new["pins"])):
-        if name not in old["pins"] or name not in new["pins"]:
-            fail("lef pin %s: in the %s LEF only" % (name, "first" if name in old["pins"] else "second"))
-            failed += 1
-            continue
-        before, after = old["pins"][name], new["pins"][name]
-        for field in ("direction", "use"):
-            if before[field] != after[field]:
-                fail("lef pin %s: %s %s, now %s" % (name, field, before[field], after[field]))
-                failed += 1
-        if before["shapes"] != after["shapes"]:
-            fail("lef pin %s: %s, now %s" % (name, describe(sorted(before["shapes"] - after["shapes"])),
-                                            describe(sorted(after["shapes"] - before["shapes"]))))
-            failed += 1
+    failed += pin_differences("lef", old["pins"], new["pins"], "first LEF", "second LEF")
     print("RESULT lef pins: %s, %d pins, %d differences" % ("FAIL" if failed else "PASS", len(new["pins"]), failed))
     return 1 if failed else 0
 

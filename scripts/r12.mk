@@ -147,17 +147,11 @@ r12-clock-power-case: eco-final
 	  || { echo "clock power case: no failure for the sustained workload in $(BUILD)/clock_power/case_compare.log"; exit 1; }
 	@echo "clock power case: failed as expected ($$(grep -c ^FAIL $(BUILD)/clock_power/case_compare.log) workloads)"
 
-# the worst paths to the port gates' enables of a final layout, each mode and
-# corner in a session of its own; the 1.2 layout by default
+# the worst paths to the port gates' enables of a final layout, the 1.2 layout
+# by default
 GATE_TIMING_DB ?= $(R12_FINAL_DIR)/$(DESIGN_NAME).odb
 GATE_TIMING_DIR ?= $(dir $(GATE_TIMING_DB))gates
 
 .PHONY: gate-timing
 gate-timing: views
-	@mkdir -p $(GATE_TIMING_DIR)
-	@for run in $(ROUTED_TIMING); do \
-	  env INPUT_DB=$(GATE_TIMING_DB) SPEF_FILE=$(GATE_TIMING_DB:.odb=.spef) SDC_FILE=$(SDC_FILE) \
-	    SE_MODE=$${run%_*} TIMING_CORNER=$${run#*_} \
-	    $(call run_layout,flow/gate_timing.tcl,$(GATE_TIMING_DIR)/$$run.log) || { tail -3 $(GATE_TIMING_DIR)/$$run.log; exit 1; }; \
-	  grep "^gate enable" $(GATE_TIMING_DIR)/$$run.log; \
-	done
+	$(call path_reports,flow/gate_timing.tcl,$(GATE_TIMING_DB),$(GATE_TIMING_DIR),gate enable)
