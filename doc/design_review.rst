@@ -101,9 +101,9 @@ needs the clock tree, routing or IR analysis is covered from the first full pass
        the pins.
      - high
      - SLVT cells in the mux path, tree built for 325 ps, port clock gates at the first branch.
-       Outcome in release 1.2: the gates beside their registers, four and five buffers below the mux,
-       kept insertion within the limits (208.7 ps from the mux and 285.2 ps from the pins at SS), so a
-       deeper gate did not break the budget. Releases 1.0 and 1.1 keep the first-branch rule (G1 to
+       Outcome in release 1.2: the gates beside their registers, two and three buffers below the mux,
+       kept insertion within the limits (194.8 ps from the mux and 271.9 ps from the pins at SS in the
+       release run of 1.2), so a deeper gate did not break the budget. Releases 1.0 and 1.1 keep the first-branch rule (G1 to
        G10).
      - ``make check-clock-tree`` on the final layout in both rate modes at SS and FF;
        ``make r12-clock-tree`` on the layout of release 1.2
@@ -323,7 +323,7 @@ needs the clock tree, routing or IR analysis is covered from the first full pass
        late derate and 441 ps with it.
      - low
      - The limits hold with the derate, which leaves 400 ps from the pins before it. The 1.2 layout
-       reaches 285.2 ps from the pins at SS.
+       reaches 271.9 ps from the pins at SS (``make r12-clock-tree`` in the release run of 1.2).
      - ``make r12-clock-tree``, sign-off ``clocks``
    * - G3
      - The balance corrected only early branches. A late gated branch, for a gate tapped too low,

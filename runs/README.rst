@@ -346,6 +346,16 @@ signoff`` also the sign-off deck's markers, of which only those in rules that st
      - 0
      - 0 (router); sign-off deck: 63,386 markers in stock rules only; SIGNOFF PASS
      - 12,095
+   * - make signoff (release run)
+     - release 1.2, clean clone of commit e03eec4, ``--release``
+     - whole sign-off of ``signoff/sheki_se_r12.toml``, SIGNOFF PASS with the release bars; 24 of 25 steps
+     - +49.0
+     - 0
+     - +352.6
+     - +17.1 ps at FF
+     - 0
+     - 0 (router); sign-off deck: 63,386 markers in stock rules only
+     - 12,095
 
 Records of the runs that decided something:
 

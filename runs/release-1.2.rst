@@ -27,7 +27,10 @@ Baseline
 final layout, with the mux output at the clock rate and each gate's output at the duty of its
 enable, from the ``workload`` run (its measured window of 2,000 cycles, every enable high) and the
 ``hotspot`` run (its first recording window of 1,642 cycles: ingress enables high 0%, 94 to 96% and
-3%, egress 66% and 45 to 46%). All idle sets every enable low. On the final layout of release 1.1:
+3%, egress 66% and 45 to 46%). All idle sets every enable low. On the final layout of release 1.1,
+by ``make clock-power`` on the working build with the files of commit 9e9b5ef, whose 1.1 layout
+equals that of the release run of 1.1 byte for byte; the release run of 1.2 gave the same figures in
+its ``clock_power`` step:
 
 .. list-table:: Clock-tree power of release 1.1 at TT, full rate (mW)
    :header-rows: 1
@@ -95,7 +98,10 @@ Attempts
 --------
 
 Each attempt ran the flow from the same placement through fill, extraction and the timing ECO stage.
-Tree power is ``make clock-power``; sign-off's figures are its ``power`` check.
+Tree power is ``make clock-power`` on each attempt's final layout: attempt 1 on the working build with
+the files of commit b30c06f, attempt 2 in a scratch copy of those files with its change, attempt 3
+with the files of commit 80cff02. Sign-off's figures are the ``power`` check of the ``--record`` runs
+of attempts 1 and 3 on the working build.
 
 Before attempt 1, a script that built the ungated tree and each gate's tree apart and then hung each
 gate on the ungated net whose clock came its branch's latency ahead was tried at the tree stage, on
@@ -227,8 +233,10 @@ Result
      - 0, pass
      - 0, pass
 
-Skew, insertion and port registers come from ``make eco-clock-tree`` and ``make r12-clock-tree``, the
-gate enables from ``make gate-timing``, the rest from sign-off.
+Skew and insertion come from ``make eco-clock-tree`` in the release run of 1.1 and ``make
+r12-clock-tree`` in the release run of 1.2, the gate enables from ``make gate-timing`` on the working
+build of commit 04d052c (both layouts as released), and the rest from the sign-off of each release
+run.
 
 The gates now sit two and three buffers below the mux output, each at the middle of its registers, and
 see their clock 54 to 92 ps before their registers at SS, so the enables gain setup time and lose hold
@@ -236,7 +244,8 @@ time, both with room. Sign-off's worst setup path in 1.2 runs from an ingress po
 register, behind its gate, into the head register of the port's FIFO, which is ungated (+49.0 ps, full,
 SS): the gated branch of that port comes a little after the ungated registers beside it. The worst
 register file read, from bank 4 into an egress data register, has +53.6 ps in the flow's extracted
-report (``make r12-bank-timing``), against +42.8 ps in 1.1 (``make bank-timing`` on the 1.1 layout).
+report (``make r12-bank-timing``), against +42.8 ps in 1.1 (``make bank-timing`` on the 1.1 layout),
+both on the working build of commit 04d052c.
 Its bank clock pin lands 59.3 ps after the capture register's clock, with the late and early derates,
 against 55.1 ps in 1.1: the register file leaves hang on the ungated tree, and the egress register is
 on a gated branch, which the builder brought in a little earlier.
@@ -244,7 +253,8 @@ on a gated branch, which the builder brought in a little earlier.
 Rate switch on the 1.2 netlist
 ------------------------------
 
-``make r12-rate-switch-netlist`` runs the rate-switch test on the final netlist of 1.2 at zero delay:
+``make r12-rate-switch-netlist`` runs the rate-switch test on the final netlist of 1.2 at zero delay,
+here in the release run of commit e03eec4, with the same outcome as before it on the working build:
 two load runs of 21 switches from an unknown start (clk_slow offsets 0 and 500 ps), the same two from a
 seeded random start, and the seven direct runs. The unknown-start and direct runs pass, with switches of
 at most 5.44 slow-clock cycles, no clk_core phase under 500 ps, no cell lost, duplicated or reordered,
@@ -285,7 +295,8 @@ switch on the 1.2 netlist (section Rate switch on the 1.2 netlist). The sign-off
    SIGNOFF PASS sheki_se_r12: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 (excerpt). The record check compared the run with ``runs/signoff.csv``, which the ``--record`` run of
-the same layout on the working build wrote at commit e03eec4. The frozen check found no change of
+the same layout on the working build, with the files of commit 80cff02, wrote and commit e03eec4
+holds. The frozen check found no change of
 ports, pins, pin order or outline against the final DEF of 1.1; ``make r12-lef`` found the LEF of 1.2
 equal to that of 1.1 in all 1,187 pins. The goals read ``clock_power_mw`` 5.6049 (at most 5.97) and
 ``power_mw`` 99.524 (at most 100.07).
