@@ -314,6 +314,14 @@ patched RTL. A first try on commit 04d052c failed two steps that made the patche
 time, which commit dffb414 mended. After the records landed, CI passed on a clean clone of commit
 7b83679 in 481 s.
 
+After the release
+-----------------
+
+Commit 50599c7 moved what the two clock tree stages shared into ``flow/clock_tree_common.tcl``. On the
+working build the clock tree stages of 1.0 and 1.2 ran again and wrote the same DEF and netlist byte
+for byte, so no later stage ran, and both layouts stayed those of the release run. The view and LEF
+checks and their cases, and ``make gate-timing``, passed again with the same figures.
+
 DRC draws
 ---------
 
