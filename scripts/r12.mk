@@ -155,3 +155,71 @@ GATE_TIMING_DIR ?= $(dir $(GATE_TIMING_DB))gates
 .PHONY: gate-timing
 gate-timing: views
 	$(call path_reports,flow/gate_timing.tcl,$(GATE_TIMING_DB),$(GATE_TIMING_DIR),gate enable)
+
+# power-up starts of the rate switch. Each load run starts every flop and latch
+# of a final netlist at a seeded random value and prints the drained register's
+# power-up value, and on each netlist some run must start with it at 1
+R12_START_SEEDS = 1 2 3 4 5
+R12_START_DIR = $(R12_BUILD)/rate_switch_starts
+R12_START_NETLISTS = r12:$(R12_BUILD)/final/$(DESIGN_NAME).v eco1:$(ECO_BUILD)/final/$(DESIGN_NAME).v
+R12_START_LOAD = RATE_SWITCH_STARTS=random RATE_SWITCH_DIRECT=
+
+.PHONY: r12-rate-switch-starts r12-rate-switch-start-cases
+
+r12-rate-switch-starts: r12-final eco-final
+	@failed=0; \
+	for entry in $(R12_START_NETLISTS); do \
+	  name=$${entry%%:*}; netlist=$${entry#*:}; ones=0; \
+	  for seed in $(R12_START_SEEDS); do \
+	    dir=$(R12_START_DIR)/$${name}_start$$seed; \
+	    $(R12_MAKE) rate-switch-netlist $(R12_START_LOAD) RATE_SWITCH_NETLIST=$$netlist \
+	      RATE_SWITCH_START_SEED=$$seed RATE_SWITCH_DIR=$$dir | sed -n "s/^rate switch /$$name start $$seed: /p" \
+	      || failed=1; \
+	    for log in $$dir/netlist_*_random_*.log; do \
+	      value=$$(sed -n 's/^POWER-UP drained \(.\)$$/\1/p' $$log); \
+	      echo "$$name start $$seed $$(basename $$log .log): drained at power-up $${value:-missing}"; \
+	      [ -n "$$value" ] || failed=1; \
+	      [ "$$value" = 1 ] && ones=$$((ones + 1)); \
+	    done; \
+	  done; \
+	  echo "$$name: $$ones runs start with drained at 1"; \
+	  [ $$ones -gt 0 ] || { echo "$$name: no run starts with drained at 1"; failed=1; }; \
+	done; \
+	exit $$failed
+
+# the load runs of start seed 1 on the 1.2 netlist, where drained powers up at
+# 1, must fail the drained-silence check and nothing else: with the check as
+# it stood at release 1.2, which opened a period at the release, and with a
+# stray credit in the first period after the judging start
+R12_START_CASE_DIR = $(R12_BUILD)/rate_switch_start_cases
+R12_START_CASE_BENCH = $(R12_START_CASE_DIR)/at_release/sheki_se_tb.sv
+R12_START_CASE_FILES = model/sheki_se_model_pkg.sv tb/sheki_se_tb.sv tb/rate_switch_top.sv \
+  $(R12_BUILD)/final/$(DESIGN_NAME).v macros/fakeregfile_128x64.sv
+
+# $(1): folder of the runs, $(2): expected checks, $(3): name
+define r12_start_case_expect
+for log in $(1)/netlist_*_random_*.log; do \
+  failed=$$(sed -En 's/^(RATE )?CHECK ([A-Za-z0-9_]+) FAIL .*/\2/p' $$log | sort | tr '\n' ' '); \
+  misses=$$(sed -n 's/^CHECK no_credit_while_drained FAIL (\(.*\))$$/\1/p' $$log); \
+  if ! grep -q "^BENCH FAIL" $$log || ! grep -q "^RATE SWITCH PASS" $$log || [ "$$failed" != "$(2) " ]; then \
+    echo "$(3) $$(basename $$log .log): checks [$$failed] failed, expected [$(2)] ($$log)"; exit 1; \
+  fi; \
+  echo "$(3) $$(basename $$log .log): failed as expected on $(2) ($$misses), drained at power-up $$(sed -n 's/^POWER-UP drained //p' $$log)"; \
+done
+endef
+
+r12-rate-switch-start-cases: r12-final
+	@rm -rf $(R12_START_CASE_DIR)
+	@mkdir -p $(dir $(R12_START_CASE_BENCH))
+	@cp $(ECO_SRC)/tb/sheki_se_tb.sv $(R12_START_CASE_BENCH)
+	@patch -s $(R12_START_CASE_BENCH) < tests/cases/drained_start_at_release.patch
+	@$(R12_MAKE) rate-switch-netlist $(R12_START_LOAD) RATE_SWITCH_DIR=$(R12_START_CASE_DIR)/at_release \
+	  RATE_SWITCH_NETLIST_FILES="$(subst tb/sheki_se_tb.sv,$(abspath $(R12_START_CASE_BENCH)),$(R12_START_CASE_FILES))" \
+	  > $(R12_START_CASE_DIR)/at_release.log 2>&1 || true
+	@$(call r12_start_case_expect,$(R12_START_CASE_DIR)/at_release,no_credit_while_drained,period from the release)
+	@mkdir -p $(R12_START_CASE_DIR)/first_period
+	@printf '`define RATE_SWITCH_DRAINED_CREDIT_FIRST\n' > $(R12_START_CASE_DIR)/first_period/define.sv
+	@$(R12_MAKE) rate-switch-netlist $(R12_START_LOAD) RATE_SWITCH_DIR=$(R12_START_CASE_DIR)/first_period \
+	  RATE_SWITCH_NETLIST_FILES="$(abspath $(R12_START_CASE_DIR))/first_period/define.sv $(R12_START_CASE_FILES)" \
+	  > $(R12_START_CASE_DIR)/first_period.log 2>&1 || true
+	@$(call r12_start_case_expect,$(R12_START_CASE_DIR)/first_period,no_credit_while_drained,credit in the first period)

@@ -52,6 +52,8 @@ step four_state make r12-four-state
 step four_state_case make r12-four-state-case
 step rate_switch make eco-rate-switch
 step rate_switch_netlist make r12-rate-switch-netlist
+step rate_switch_starts make r12-rate-switch-starts
+step rate_switch_start_cases make r12-rate-switch-start-cases
 step rate_switch_case make eco-rate-switch-case
 step rate_switch_release make eco-rate-switch-release
 step staging_still make eco-staging-still
