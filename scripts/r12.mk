@@ -223,3 +223,23 @@ r12-rate-switch-start-cases: r12-final
 	  RATE_SWITCH_NETLIST_FILES="$(abspath $(R12_START_CASE_DIR))/first_period/define.sv $(R12_START_CASE_FILES)" \
 	  > $(R12_START_CASE_DIR)/first_period.log 2>&1 || true
 	@$(call r12_start_case_expect,$(R12_START_CASE_DIR)/first_period,no_credit_while_drained,credit in the first period)
+
+# power-on on the 1.2 netlist: the clk_fast edge of each of the first clk_core
+# edges after the release, the credit outputs after it, and the first edge at
+# which the logic is out of reset and its port registers take their pins, from
+# a probe bound into the rate-switch top. A run that prints no figures fails
+R12_POWER_ON_DIR = $(R12_BUILD)/power_on
+
+.PHONY: r12-power-on
+
+r12-power-on: r12-final
+	@mkdir -p $(R12_POWER_ON_DIR)
+	@$(R12_MAKE) rate-switch-netlist $(R12_START_LOAD) RATE_SWITCH_STARTS="x random" RATE_SWITCH_NETLIST_OFFSETS=0 \
+	  RATE_SWITCH_DIR=$(R12_POWER_ON_DIR) \
+	  RATE_SWITCH_NETLIST_FILES="$(abspath tests/cases/power_on_probe.sv) $(R12_START_CASE_FILES)" \
+	  > $(R12_POWER_ON_DIR)/make.log 2>&1 || { tail $(R12_POWER_ON_DIR)/make.log; exit 1; }
+	@for log in $(R12_POWER_ON_DIR)/netlist_*.log; do \
+	  grep -q "^POWER-ON first edge with the logic released" $$log || { echo "power-on: no figures in $$log"; exit 1; }; \
+	  echo "$$(basename $$log .log):"; \
+	  sed -n 's/^POWER-ON /  /p' $$log; \
+	done
