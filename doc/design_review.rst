@@ -9,7 +9,9 @@ floorplan and clock scripts, run records and the routed picture) gave rows C1 to
 release 1.1 to ``drained`` was reviewed before its RTL was written, against the requirements, the
 specification and the proposed change alone, and gave rows E1 to E8. The change of release 1.2, the
 port clock gates beside their registers, was reviewed in the same way before its scripts changed, and
-gave rows G1 to G10; its runs are recorded in ``runs/release-1.2.rst``. Tests are bench runs, named by
+gave rows G1 to G10; its runs are recorded in ``runs/release-1.2.rst``. Row T1 is the testbench fault
+that the release run of 1.2 found, and row T2 the power-on margin worked out for release 1.2.1
+(``runs/release-1.2.1.rst``). Tests are bench runs, named by
 their ``+test`` argument, and rate-switch runs, named by their ``+direct`` argument. A row whose run
 needs the clock tree, routing or IR analysis is covered from the first full pass of the flow.
 
@@ -379,3 +381,31 @@ needs the clock tree, routing or IR analysis is covered from the first full pass
      - none
      - Not a fault.
      - Sign-off ``clocks`` (port registers)
+   * - T1
+     - The random-start load runs of the rate switch on the 1.2 netlist power the drained register up
+       at 1. The testbench opened a drained-silence period in the first cycle after the power-on
+       release, before the element's first clk_core edge, and kept it through the element's reset and
+       start, so it counted the credit outputs' power-up values (cycles 21 to 24) and the 16 start
+       credits of each input (cycles 37 and 38) as pulses after ``drained``, 20 failures in each run.
+     - medium
+     - The bench patch opens a period only from the judging start, 14 cycles after a release. The
+       outputs are undefined until the first clk_core edge after a release, and ``hold`` is 0 after
+       a reset, so no true period can open before it (Sheki-SE interface, sections Resets at the
+       ports and Registers). The element does not change.
+     - ``make r12-rate-switch-netlist`` (both random starts pass), ``make r12-rate-switch-start-cases``
+       (the check as it stood at 1.2 fails those runs again, and a stray credit in the first period
+       after the judging start fails the mended check), ``make r12-rate-switch-starts`` (five power-up
+       seeds on the 1.2 and 1.1 netlists), ``make eco-rate-switch-case`` (``drained_credit_first``)
+   * - T2
+     - Power-on with one element whose ``apb_reset_n`` rises one clk_fast cycle or more before the
+       resets of its neighbors: its mux leaves reset on the first of its two resets, so its clock
+       starts that much earlier, and its port registers can take the pins at the edge at which a
+       neighbor's credit outputs first become defined, or before. The element then counts the
+       neighbor's power-up values as credit pulses. With both resets released together everywhere,
+       the last output is defined one cycle before the first sample.
+     - low
+     - None to the element. The integration notes (section Power-on) give the margin and require
+       both resets of every element to be released within one clk_fast cycle.
+     - None for unequal releases; every bench run releases both resets in one cycle. ``make
+       r12-power-on`` shows the first clk_core edge at the fifth clk_fast edge after the release and
+       the first sample at the seventh

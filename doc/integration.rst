@@ -20,6 +20,8 @@ from the clock pins at SS, against 338 ps in 1.1), and the clock-tree power fall
 take the timing views, netlist, parasitics and GDS of 1.2 together, and its own power budget for the
 block from the sign-off figures of 1.2 (Release 1.2: port clock gates beside their registers). A
 chip that keeps the views of 1.1 for a 1.2 block times its ports against the wrong clock arrivals.
+Release 1.2.1 changes only a testbench check, so its layout, views, netlist, SPEF and GDS are those of
+1.2, and a chip built with 1.2 needs no change.
 
 .. list-table::
    :header-rows: 1
@@ -37,6 +39,9 @@ chip that keeps the views of 1.1 for a 1.2 block times its ports against the wro
    * - 1.2
      - 0x5345_0002
      - The 1.1 function in a new layout with the port clock gates beside their registers
+   * - 1.2.1
+     - 0x5345_0002
+     - The layout of 1.2, with the testbench's drained-silence check judging only defined outputs
 
 Outline and pins
 ================
@@ -310,6 +315,42 @@ Power-on
    ``CREDIT_STATE`` shows ``held`` + ``upstream`` equal to L on every input.
 6. If the links run at the reduced rate, switch every element as below.
 7. Release the external sources.
+
+The neighbors ignore the undefined outputs of step 2 because every element counts later than any
+element's outputs become defined. The clock mux's fast-side reset synchronizer takes the release at
+the first or second rising edge of clk_fast after it, depending on where the release falls, and the
+fast enable passes its own synchronizer and opens the gate two edges later. The first clk_core edge
+is therefore the fifth or sixth rising edge of clk_fast after the release. That edge resets the
+registers behind every ``ingressN_credit`` and ``egressN_valid`` output, which are defined from then
+on. The core reset synchronizer releases the logic after two clk_core edges, so the port registers of
+``egressN_credit``, ``ingressN_valid`` and ``ingress_slot`` first take their pins at the third
+clk_core edge, the seventh rising edge of clk_fast at the earliest. A beat counts only later still,
+once the port has armed after the start. ``make r12-power-on`` shows the early case on the netlist.
+
+.. list-table:: Power-on, in rising edges of clk_fast after the release
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Event
+     - Earliest
+     - Latest
+   * - First clk_core edge, credit and valid outputs defined
+     - 5
+     - 6
+   * - First sample of a neighbor's credit pulse or beat, or of the marker
+     - 7
+     - 8
+   * - First downstream credit counted (sampled at the edge before)
+     - 8
+     - 9
+
+The latest defining edge comes one clk_fast cycle before the earliest sampling edge, which is the
+ordinary one-cycle path of a link and is timed by the port budgets. The margin is that one cycle,
+so it holds only while every element sees the release of both resets within the same clk_fast cycle.
+The mux leaves reset when either reset rises, so an element whose ``apb_reset_n`` rises a cycle
+before the others starts its clock a cycle early and can sample a neighbor's credit output at the edge
+that first defines it. The chip must therefore release both resets of every element together, from
+one register on clk_fast or with less than one clk_fast cycle of skew between all of them.
 
 Rate switch
 -----------

@@ -357,6 +357,17 @@ signoff`` also the sign-off deck's markers, of which only those in rules that st
      - 0 (router); sign-off deck: 63,386 markers in stock rules only
      - 12,095
 
+   * - make signoff (release run)
+     - release 1.2.1, clean clone of commit 12858f1, ``--release``
+     - whole sign-off of ``signoff/sheki_se_r12.toml``, SIGNOFF PASS with the release bars; 27 of 27 steps
+     - +49.0
+     - 0
+     - +352.6
+     - +17.1 ps at FF
+     - 0
+     - 0 (router); sign-off deck: 63,386 markers in stock rules only
+     - 12,095
+
 Records of the runs that decided something:
 
 - ``synthesis-queue-depth.rst``: the size at queue depths 32 and 16, and the choice of 16
@@ -385,6 +396,8 @@ Records of the runs that decided something:
   sign-off
 - ``release-1.2.rst``: the port clock gates beside their registers, the clock-tree power baseline, three attempts,
   the sign-off of the 1.2 layout and its DRC draws
+- ``release-1.2.1.rst``: the drained-silence check mended to judge only defined outputs, its cases, the power-on
+  margin, and the release run of 1.2.1
 
 ``signoff.csv`` holds the main figures of the last whole run, written by the sign-off command itself
 (``make signoff SIGNOFF_FLAGS=--record``); its record check compares later runs with it.
