@@ -172,9 +172,10 @@ r12-rate-switch-starts: r12-final eco-final
 	  name=$${entry%%:*}; netlist=$${entry#*:}; ones=0; \
 	  for seed in $(R12_START_SEEDS); do \
 	    dir=$(R12_START_DIR)/$${name}_start$$seed; \
+	    mkdir -p $$dir; \
 	    $(R12_MAKE) rate-switch-netlist $(R12_START_LOAD) RATE_SWITCH_NETLIST=$$netlist \
-	      RATE_SWITCH_START_SEED=$$seed RATE_SWITCH_DIR=$$dir | sed -n "s/^rate switch /$$name start $$seed: /p" \
-	      || failed=1; \
+	      RATE_SWITCH_START_SEED=$$seed RATE_SWITCH_DIR=$$dir > $$dir/make.log 2>&1 || failed=1; \
+	    sed -n "s/^rate switch /$$name start $$seed: /p" $$dir/make.log; \
 	    for log in $$dir/netlist_*_random_*.log; do \
 	      value=$$(sed -n 's/^POWER-UP drained \(.\)$$/\1/p' $$log); \
 	      echo "$$name start $$seed $$(basename $$log .log): drained at power-up $${value:-missing}"; \

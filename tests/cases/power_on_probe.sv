@@ -9,7 +9,6 @@ module power_on_probe;
   wire [7:0] credit_out = rate_switch_top.u_bench.ingress_credit;
   wire logic_released = !rate_switch_top.u_bench.dut.\u_core_reset.second_stage$_DFF_PN0_ .QN;
 
-  time release_time = 0;
   int fast_edges = 0;
   int core_edges = 0;
   bit released = 1'b0;
@@ -19,7 +18,6 @@ module power_on_probe;
   always @(posedge core_reset_n)
     if (!released && $time > 0) begin
       released = 1'b1;
-      release_time = $time;
       $display("POWER-ON release at %0t ps, credit outputs %b", $time, credit_out);
     end
 
