@@ -208,7 +208,8 @@ logic after two clk_core edges, so the port registers first take a neighbor's cr
 the marker, at the seventh or eighth. The latest defining edge is thus one cycle before the earliest
 sampling edge, the ordinary one-cycle path of a link, and the margin is one cycle, not under it.
 
-``make r12-power-on`` (added after the release, commit bc3854c, on the working build) binds a probe
+``make r12-power-on`` (added after the release, commit bc3854c, and run again at commit b1846a5 with the
+same edges, on the working build) binds a probe
 into the rate-switch top and runs the load run from an unknown and from a random start on the 1.2
 netlist. The bench releases both resets at 20,000 ps, at a falling edge of clk_fast, and both runs
 print the same edges::
@@ -254,6 +255,18 @@ are equal shape for shape (KLayout's layout comparison). The layout of 1.2.1 is 
 
 CI passed with an empty home folder on a clean clone of commit 12858f1 in 548 s (8 passed, 0 failed).
 
+
+After the release
+-----------------
+
+A reading of the new targets after the release run found that ``make r12-rate-switch-starts`` at commit
+12858f1 piped each group's make through ``sed``, so a failing run would have left the target passing.
+The release run's log of that step prints ``pass`` for all 20 runs and no failure, so its outcome
+stands. Commit b1846a5 judges each group on make's own status. With it, the target failed as it must on
+the random start of seed 1 with the check as at 1.2 (``FAIL`` for both runs) and on start seed 4 alone
+on the 1.2 netlist (``no run starts with drained at 1``), and passed as before on the committed seeds.
+The expectation of ``make r12-rate-switch-start-cases`` was seen to fail on the passing runs of the
+mended bench (``checks [] failed, expected [no_credit_while_drained]``).
 
 Not checked
 -----------
