@@ -318,9 +318,10 @@ Power-on
 
 The neighbors ignore the undefined outputs of step 2 because every element counts later than any
 element's outputs become defined. The clock mux's fast-side reset synchronizer takes the release at
-the first or second rising edge of clk_fast after it, depending on where the release falls, and the
-fast enable passes its own synchronizer and opens the gate two edges later. The first clk_core edge
-is therefore the fifth or sixth rising edge of clk_fast after the release. That edge resets the
+the first or second rising edge of clk_fast after it, depending on where the release falls, and
+releases the fast enable's synchronizer one edge later. The enable passes that synchronizer in two
+more edges, and the gate passes the edge after. The first clk_core edge is therefore the fifth or sixth rising
+edge of clk_fast after the release. That edge resets the
 registers behind every ``ingressN_credit`` and ``egressN_valid`` output, which are defined from then
 on. The core reset synchronizer releases the logic after two clk_core edges, so the port registers of
 ``egressN_credit``, ``ingressN_valid`` and ``ingress_slot`` first take their pins at the third

@@ -245,9 +245,11 @@ sign-off of ``signoff/sheki_se_r12.toml`` with the release bars took 1,439 s::
    SIGNOFF PASS sheki_se_r12: 30 passed; not applicable: antenna, rebuilt, levels, faults
    27 passed, 0 failed
 
-(excerpt). The record check passed against ``runs/signoff.csv``, and the figures are those of the
-release run of 1.2 (setup +49.0 ps, hold +17.1 ps, power 99.524 mW among them), so the file was not
-renewed. ``signoff/pending`` is empty.
+(excerpt). The record check passed against ``runs/signoff.csv``. Every figure of the report equals
+that of the release run of 1.2 (setup +49.0 ps, hold +17.1 ps, power 99.524 mW among them) except the
+RTL simulation time, so the file was not renewed. The project's own steps gave the figures of 1.2 too:
+skew 31.5 ps and 194.8 ps from the mux at SS, clock-tree power 6.830 and 5.751 mW against 9.348 and
+7.367 mW, 18 control outputs known after reset, 16 chains shifting through. ``signoff/pending`` is empty.
 
 The clone's DEF, netlist and SPEF of 1.2 equal byte for byte those of the release run of 1.2 (its clean
 clone of commit e03eec4), and so do those of 1.0 and 1.1. The three GDS files differ in their bytes and

@@ -235,7 +235,7 @@ R12_POWER_ON_DIR = $(R12_BUILD)/power_on
 
 r12-power-on: r12-final
 	@mkdir -p $(R12_POWER_ON_DIR)
-	@$(R12_MAKE) rate-switch-netlist $(R12_START_LOAD) RATE_SWITCH_STARTS="x random" RATE_SWITCH_NETLIST_OFFSETS=0 \
+	@$(R12_MAKE) rate-switch-netlist RATE_SWITCH_STARTS="x random" RATE_SWITCH_DIRECT= RATE_SWITCH_NETLIST_OFFSETS=0 \
 	  RATE_SWITCH_DIR=$(R12_POWER_ON_DIR) \
 	  RATE_SWITCH_NETLIST_FILES="$(abspath tests/cases/power_on_probe.sv) $(R12_START_CASE_FILES)" \
 	  > $(R12_POWER_ON_DIR)/make.log 2>&1 || { tail $(R12_POWER_ON_DIR)/make.log; exit 1; }
