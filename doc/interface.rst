@@ -240,7 +240,8 @@ A transfer ends with ``apb_pslverr`` high, and changes nothing, in these cases:
 - a write with any ``apb_pstrb`` bit low,
 - a write to ``CREDIT_LIMIT`` or ``DOWNSTREAM_LIMIT`` whose limit field (bits 4:0) is above 16,
 - a write to ``SWITCH`` while ``CONTROL.hold`` or ``STATUS.drained`` is 0,
-- any transfer while the core is in reset.
+- any transfer while the core is in reset, unless its answer was already on the pins when the
+  reset fell.
 
 Reserved bits are ignored on writes and read as 0. ``apb_pstrb`` is not looked at on reads, and
 ``apb_pprot`` is ignored. Software may write ``CONTROL``, the limits and ``RESYNC`` at any time.
@@ -347,9 +348,10 @@ it, and a write of any value clears it. Counters are 32 bits wide and stop at 0x
 ``STATUS``
    ``drained`` is 1 while the element is held, its links are quiet and its staging is still, as
    ``doc/plan.rst`` defines it (section Hold, drain and the rate switch). ``active_rate`` is the
-   rate of the running source (0 full, 1 reduced) and keeps its value through a lone reset of
-   either domain. After power-on it is 0. ``switch_pending`` is 1 from an accepted switch command until the mux reports
-   the new source, and ``started`` is 1 once the element has started after a core reset.
+   rate of the running source (0 full, 1 reduced). A lone reset of either domain changes it only
+   by completing a pending switch. After power-on it is 0. ``switch_pending`` is 1 from an
+   accepted switch command until the mux reports the new source, and ``started`` is 1 once the
+   element has started after a core reset.
 
 ``SWITCH``
    A write is the switch command, with the target rate in bit 0 (0 full, 1 reduced). A command for
@@ -359,16 +361,21 @@ it, and a write of any value clears it. Counters are 32 bits wide and stop at 0x
    Bit p set in a write is the credit resynchronization command of input p. It sets input p's
    ``upstream`` count to 0, and the input then returns its limit less ``held`` in credits.
 
+``CREDIT_STATE[p]``
+   Input p's ``held`` and ``upstream`` counts, as the specification defines them (section Slots and
+   credits). An accepted cell changes both at the edge after the one that captures its beat 0.
+
 ``CREDIT_LIMIT[p]`` and ``DOWNSTREAM_LIMIT``
    A credit limit takes effect as the plan describes, holding back returns while ``held`` +
    ``upstream`` is above it. ``DOWNSTREAM_LIMIT`` caps the downstream credit count of every
    output.
 
 Counters
-   ``CELLS_IN`` counts accepted cells that pass the header checks, at the check. ``HEADER_ERRORS``
-   counts cells discarded by a header check, ``CREDIT_VIOLATIONS`` cells that arrive while
-   ``upstream`` is 0, ``FRAME_ERRORS`` cells cut short and cells dropped because their port still
-   owed a slot, and ``CELLS_OUT`` copies, when beat 0 is loaded into the egress register.
+   ``CELLS_IN`` counts accepted cells that pass the header checks and ``HEADER_ERRORS`` those that
+   fail them, both at the check, so a discarded cell is counted even while its discard waits behind
+   a blocked head or under hold. ``CREDIT_VIOLATIONS`` counts cells that arrive while ``upstream``
+   is 0, ``FRAME_ERRORS`` cells cut short and cells dropped because their port still owed a slot,
+   and ``CELLS_OUT`` copies, when beat 0 is loaded into the egress register.
    ``SLOT_ERRORS`` counts markers that disagree with the phase and a start without a marker.
    ``SWITCH_ERRORS`` counts cycles in which a valid beat or egress credit pulse is seen while a
    switch is pending.
@@ -394,9 +401,11 @@ These are the outcomes wherever two requests meet on one address or resource.
    * - Several frees of one input's slots in one cycle
      - ``held`` falls by the number of frees at that edge, and the credits leave one per cycle
        afterwards while the credit rule allows.
-   * - A credit pulse and an arriving cell on one input in one cycle
+   * - A credit pulse launched at the edge that accepts a cell, the one after the edge that
+       captures its beat 0
      - Both count: ``upstream`` becomes ``upstream`` + 1 - 1. The cell is accepted if ``upstream``
-       was at least 1 before the edge.
+       was at least 1 before the edge. A pulse on the pins in the cycle in which beat 0 is on the
+       pins was launched before the capture edge and covers the cell.
    * - A credit pulse launched at the edge that captures a beat 0
      - The pulse does not cover that cell. The cell is accepted only if ``upstream`` was at least 1
        without it.
@@ -443,17 +452,23 @@ These are the outcomes wherever two requests meet on one address or resource.
    * - A cut of a cell that owes its slot, and a slot grant to its port at the same edge
      - The cell is withdrawn at that edge: its descriptor leaves the tail of the FIFO and ``held``
        falls. The granted slot stays with the port as its prefetched slot.
+   * - A lone core reset while a switch is pending
+     - The switch is not cancelled. The mux completes it, and the element leaves reset at the
+       target rate.
    * - An APB transfer while clk_core is stopped during a switch
      - It waits, and completes once clk_core runs from the new source.
    * - An APB transfer while the core is in reset
      - PSLVERR in its first access cycle, without waiting, and no effect.
    * - A transfer waiting when ``core_reset_n`` falls
      - Ends with PSLVERR within two apb_clk cycles. A write may or may not have taken effect, and
-       the reset returns every register to its reset value anyway.
+       the reset returns every register to its reset value anyway. A transfer whose answer is
+       already on the pins completes at the next apb_clk edge with that answer, and a write
+       answered without error is then undone by the reset.
    * - A transfer that begins within three apb_clk cycles after ``core_reset_n`` rises
      - Either PSLVERR and no effect, or served normally. Later transfers are served normally.
    * - An APB transfer while ``apb_reset_n`` is low
-     - Not answered, and ``apb_pready`` stays 0.
+     - Not answered, and ``apb_pready`` stays 0. A transfer whose answer is already on the pins
+       when the reset falls completes at the next apb_clk edge with that answer.
    * - A transfer that begins in the first apb_clk cycle after ``apb_reset_n`` rises
      - It waits until the slave leaves reset, two apb_clk edges after the rise, and is then served
        normally.

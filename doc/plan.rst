@@ -151,9 +151,10 @@ A cell fails its header check, and is discarded, in any of these cases:
    differ between ``dest_low`` and ``dest_high``.
 
 A discarded cell is written to its slot like any other, so that the write crossbar stays on its
-schedule. Its slot is freed at the edge where it would have been staged, its credit returns, and a
-header error is counted. A discarded head is freed at its port's staging phase whatever the state of
-the queues and the reservation, and it never sets a waiting flag or holds the token. The mode and stage in force at the header check decide the checks and the
+schedule. Its slot is freed one edge after its staging edge (section Reference counts and slot
+reuse), its credit returns, and a header error is counted. A discarded head is freed at its port's
+staging phase whatever the state of the queues and the reservation, and it never sets a waiting
+flag, so it never draws the token to its port. The mode and stage in force at the header check decide the checks and the
 route of a cell.
 
 Cell cycle
@@ -181,8 +182,10 @@ jump with cells in flight would break both rotations. At any other time a marker
 t would not have become 0 anyway is ignored and counted as a slot error.
 
 After a core reset the element has not started. The first marker sets the phase and starts it. If
-no marker arrives within 16 cycles of the reset release, the element starts with its free-running
-phase and counts one slot error. Credits are returned only once the element has started.
+no marker is captured before the 16th clk_core edge after the core reset synchronizer releases the
+logic (the second clk_core edge after ``core_reset_n`` rises), the element starts at that 16th edge
+with its free-running phase and counts one slot error. Credits are returned only once the element
+has started.
 
 Staging and select phases
 -------------------------
@@ -238,8 +241,9 @@ With W from 2 to 8, R is at most W + 8 = 16. With W = 1, R is at most 13. The eg
 therefore loads beat 0 by edge 17 in every case, and the worst uncontended latency is 18 cycles at
 the pins in both rate modes. The worst case is port 0 to output 0 with beat 0 captured so that the
 next cycle has phase 1: bank 0 is written at edge 8, read at edge 16, and beat 0 leaves in the
-cycle after edge 17. A cell is uncontended when, at its select, the output's queues hold nothing
-ahead of it, the output has a downstream credit and hold is clear.
+cycle after edge 17. A cell is uncontended when it is staged at its first staging chance and, at
+its select, the output's queues hold nothing ahead of it, the output has a downstream credit and
+hold is clear.
 
 No register can be added between the input register and the SRAM write pins, between the select
 and the SRAM read address, or between the SRAM read pins and the egress register. The candidate
@@ -259,7 +263,8 @@ keeps two counts:
   credit pulse sent and down for each cell that arrives with a credit.
 
 A cell whose beat 0 arrives while ``upstream`` is 0 is a credit violation. It is dropped, nothing
-is written, the violation is counted and no credit is returned. Every other cell is accepted.
+is written, the violation is counted and no credit is returned. Every other cell is accepted, and
+changes both counts at edge 1, the edge after the one that captures its beat 0.
 
 Input p sends a credit pulse (one cycle high, at most one per cycle) while all of these hold:
 
@@ -352,12 +357,20 @@ A port's waiting flag is set or cleared at the edge that ends each of its stagin
 cleared at the edge after a cycle in which its FIFO is empty. The token moves at the edge after a cycle in
 which its holder's flag is clear and another port's flag is set, to the first such port after the
 holder in port order, and otherwise stays where it is. A holder whose flag is clear reserves
-nothing. The reservation of a new holder, or of a holder whose flag was just set, closes the
-queues to the other ports from the cycle after the one in which it appears, so the other ports'
-stagings of that one cycle still see the previous reservation.
-Each queue gains one entry per cell cycle while its output has credit and hold is clear, so a
-multicast head that needs several full queues is staged within a bounded time instead of losing
-every freed entry to unicast cells.
+nothing. A waiting holder keeps the reservation of the head that it waited with until its flag
+clears, also when that head's cell is cut. If the cut removes the head from the FIFO, the flag
+clears at the latest at the end of the cycle after the cut cycle, and if the cut leaves the head
+as a discard, at the latest at the staging phase that frees it. The reservation of a new holder,
+or of a holder whose flag was just set, closes the queues to the other ports from the cycle after
+the one in which it appears, so the other ports' stagings of that one cycle still see the previous
+reservation.
+
+The reserved queues stay closed to every other port for as long as the holder waits. An output
+without downstream credit can therefore hold back the other ports' cells of that priority to every
+output of a waiting multicast head. Each queue gains one entry per cell cycle while its output has
+credit and hold is clear, so a multicast head that needs several full queues is staged within a
+bounded time instead of losing every freed entry to unicast cells. That bound holds only while
+every output of the head has credit.
 
 Routing and copy
 ================
@@ -424,10 +437,14 @@ that was mid-cell when a reset ended cannot be framed wrongly.
 
 An armed port counts beats from 0 to 7 while valid is high. Eight consecutive valid beats make a
 cell, and a ninth valid beat is beat 0 of the next cell. If valid falls after beat 0 and before beat
-7, the cell is cut short. A frame error is counted and the beat count restarts at 0. A cut cell
-whose descriptor has not been staged is discarded (slot freed, credit returned). A cut cell already
-staged is sent in full, and its beats after the cut carry undefined data. A cut is counted whatever
-other error the cell has.
+7, the cell is cut short. A frame error is counted and the beat count restarts at 0. The cut is
+seen in the cycle after the edge that captures the missing beat, and the FIFO head can still be
+staged before that cycle. A cut cell already staged is sent in full, and its beats after the cut
+carry undefined data. A cut cell whose descriptor has not been staged is discarded, and its credit
+returns. If its port has not yet been granted its next slot, the cut returns the cell's slot to the
+port as its prefetched slot, and the descriptor leaves the FIFO at the edge that ends the cut
+cycle. Otherwise the descriptor stays in the FIFO as a discarded one and is freed when it reaches
+the head at a staging phase. A cut is counted whatever other error the cell has.
 
 A cell may start in the cycle after a cut, before the port has prefetched its next slot. Such a cell
 is accepted and owes its slot. The previous cell took the port's slot at least eight cycles before
@@ -463,6 +480,10 @@ after the token moves on. Once staging is still, it waits until hold clears.
 - no ingress valid beat and no egress credit pulse is seen,
 - the 15 cycles before it were quiet.
 
+A beat or egress credit pulse is seen in the cycle after it is on the pins. Every cycle with an
+``ingressN_valid`` high counts, whether or not the port is armed, so a link that stays high keeps
+``drained`` at 0.
+
 A cycle is quiet when hold is set in it, no ingress valid beat and no egress credit pulse is seen in
 it, and staging was still in the cycle before it. Staging is still in a cycle when no descriptor is
 in the lane registers (staged or discarded at the edge before), no FIFO head is held back (while
@@ -477,17 +498,18 @@ Once ``drained`` is 1, the element sends no credit pulse upstream until hold is 
 arrives on an ingress link, or software raises a credit limit or writes ``RESYNC``. A credit pulse
 needs ``held`` + ``upstream`` below the limit, so it needs a free or a write of software. Selects
 stop with hold, and the credit condition shows that the frees of the last selects have been
-returned. A cut is seen in the cycle after its last beat and is returned within the quiet cycles.
-That leaves the staging of a discarded head. With hold set and no beat, the inputs of every
-staging decision are the FIFO heads, the fill levels of the queues, the occupancy order and the
-reservation, and none of them changes in a still cycle. Every port meets a staging phase every four
-cycles, so the 15 quiet cycles meet each port at least three times with the same inputs, and every
-head that is present was blocked there. A blocked head sets its port's waiting flag at its first
-phase, so a holder that is not waiting passes the token within the quiet cycles, which starts them
-again. After 15 quiet cycles the holder waits, and keeps waiting while its head is blocked, so no
-input of a staging decision can change before hold clears or a beat arrives. A credit that can
-only come after hold clears is safe, because every neighbor's clock runs again once the sequences
-of ``doc/integration.rst`` clear hold.
+returned. A cut cell returns its credit within the quiet cycles, or after hold clears when its
+descriptor stays in the FIFO behind a head that waits for a full or reserved queue. That leaves the
+staging of a discarded head. With hold set and no beat, the inputs of every staging decision are the
+FIFO heads, the fill levels of the queues, the occupancy order and the reservation, and none of them
+changes in a still cycle. Every port meets a staging phase every four cycles, so the 15 quiet cycles
+meet each port at least three times with the same inputs, and every head that is present was blocked
+there. A blocked head sets its port's waiting flag at its first phase, so a holder that is not
+waiting passes the token within the quiet cycles, which starts them again. After 15 quiet cycles the
+holder waits, and keeps waiting while its head is blocked, so no input of a staging decision can
+change before hold clears or a beat arrives. A credit that can only come after hold clears, that of
+such a cut cell included, is safe, because every neighbor's clock runs again once the sequences of
+``doc/integration.rst`` clear hold.
 
 With hold set and the links quiet from cycle t0 (the later of the cycle in which hold is set and
 that of the last beat or egress credit pulse), ``drained`` rises by t0 + 1,312 in every reachable
@@ -717,10 +739,13 @@ a synchronized reset, or none, because ASAP7 has no scan flop with an asynchrono
        clear, downstream credit counts and upstream counts are 0, and the element waits for a
        marker before it starts. No credit pulse and no egress valid is driven while in reset, and
        an egress port stops at once in the middle of a cell. APB accesses answer with PSLVERR.
-       The clock mux keeps the active rate, because the neighbors stay at that rate.
+       The clock mux keeps the active rate, because the neighbors stay at that rate. A lone
+       core reset does not cancel an accepted switch. The mux completes it, and the element
+       leaves reset at the target rate.
    * - ``apb_reset_n`` alone
      - Only the APB slave and its bridge state reset. The core keeps running with its
-       configuration, and no APB transfer completes until the slave is out of reset.
+       configuration, and no APB transfer completes until the slave is out of reset, except one
+       whose answer is already on the pins when the reset falls.
    * - Both (power-on)
      - As both of the above, and the clock mux also returns to full rate. Its reset turns both
        gates off, and the fast side is enabled through the normal handshake, so no short phase
