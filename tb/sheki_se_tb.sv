@@ -3335,6 +3335,455 @@ module sheki_se_tb;
       check_counters("registers_data_order");
     endtask
 
+    // the element's own phase once the bench's periodic marker is off: a marker on the pins in cycle c agrees with
+    // it when element_phase(c) is 7
+    int unsigned element_ref = 0;
+
+    function automatic int element_phase(int unsigned at);
+      return int'((at - element_ref) & 32'd7);
+    endfunction
+
+    function automatic int failures_of(string name);
+      return check_failed.exists(name) ? check_failed[name] : 0;
+    endfunction
+
+    task automatic wait_drained(string check);
+      logic [31:0] status;
+      bit reached;
+      poll_status(STATUS_DRAINED, 1'b1, 40, reached, status);
+      note(check, reached, $sformatf("the element never reported drained, STATUS %08h", status));
+    endtask
+
+    // one marker on the pins in cycle at, while the element is drained, so that it loads
+    task automatic place_phase(int unsigned at);
+      marker_extra = at;
+      while (cycle <= at)
+        next_cycle();
+      marker_extra = 0;
+      element_ref = at - 7;
+    endtask
+
+    // a marker out of the element's phase, offset cycles from beat 0 of a unicast cell on input p, sent under hold
+    // once the element is drained
+    task automatic marker_with_beat(int p, int offset, int marker_phase, int out, string check);
+      int unsigned beat_zero;
+      int unsigned mark;
+      int expected;
+      int faults;
+      logic [31:0] count;
+      set_hold(1'b1);
+      wait_drained("marker_with_beat_setup");
+      note("marker_with_beat_setup", model.upstream[p] > 0, $sformatf("the upstream of input %0d holds no credit", p));
+      faults = failures_of(check);
+      beat_zero = cycle + 6;
+      while (element_phase(beat_zero + 32'(offset)) != marker_phase)
+        beat_zero++;
+      mark = beat_zero + 32'(offset);
+      marker_extra = mark;
+      send_at(p, unicast_cell(p, 0, out, random_below(2) == 1), beat_zero);
+      while (cycle < beat_zero + 20 || cycle <= mark)
+        next_cycle();
+      marker_extra = 0;
+      set_hold(1'b0);
+      wait_idle(400, check);
+
+      // a marker ahead of beat 0 finds the element drained and loads; from beat 0 on it is only counted
+      expected = offset < 0 ? 0 : 1;
+      reg_read(SLOT_ERRORS, count);
+      note("marker_with_beat_slot_errors", count == 32'(expected),
+           $sformatf("input %0d, marker %0d cycles from beat 0 at element phase %0d: SLOT_ERRORS %0d, expected %0d", p,
+                     offset, marker_phase, count, expected));
+      // a marker that counted nothing was loaded, whatever was expected
+      if (count == 0)
+        element_ref = mark - 7;
+      else
+        reg_write(SLOT_ERRORS, 32'h0);
+      faults = failures_of(check) - faults;
+      if (faults != 0 || count != 32'(expected))
+        $display("input %0d, marker %0d cycles from beat 0: %0d copy faults, SLOT_ERRORS %0d", p, offset, faults, count);
+    endtask
+
+    task automatic run_marker_with_beat();
+      int unsigned mark;
+      int trial;
+      power_on();
+      set_control(0, 1'b0, 1'b0);
+      scoreboard_check = "marker_with_beat_copy_intact";
+      declare("marker_with_beat_slot_errors");
+
+      // periodic markers off, element three cycles off the bench's schedule
+      marker_on = 1'b0;
+      element_ref = marker_ref;
+      set_hold(1'b1);
+      wait_drained("marker_with_beat_setup");
+      mark = cycle + 4;
+      while (phase_of(mark) != 4)
+        mark++;
+      place_phase(mark);
+      set_hold(1'b0);
+      reg_expect(SLOT_ERRORS, 32'h0, "marker_with_beat_slot_errors");
+
+      // every input, marker 3 cycles ahead of beat 0 to 3 cycles after it
+      trial = 0;
+      for (int p = 0; p < 8; p++)
+        for (int offset = -3; offset <= 3; offset++) begin
+          marker_with_beat(p, offset, (trial + p) % 7, (p + trial) % 8, "marker_with_beat_copy_intact");
+          trial++;
+        end
+      wait_idle(400, "marker_with_beat_copy_intact");
+      settle_credits(100, "marker_with_beat_copy_intact");
+      check_credit_state("marker_with_beat_copy_intact");
+      check_counters("marker_with_beat_copy_intact");
+    endtask
+
+    // the write that clears hold starts write_delay cycles after a falling edge of apb_clk, and a marker on the pins
+    // hold_clear_lead cycles after its start is acted on in the last cycle of hold; both are measured in a trial
+    // without a marker, from the first copy that leaves
+    int write_delay = -1;
+    int hold_clear_lead = -1;
+    int hold_clear_loads = 0;
+    int hold_clear_ignores = 0;
+
+    task automatic marker_at_hold_clear(int trial, int offset, int jump, bit swept, output bit loaded, output int faults);
+      int unsigned grid;
+      int unsigned write_start;
+      int unsigned mark;
+      int unsigned position;
+      int first_copy;
+      logic [31:0] count;
+      time launch;
+
+      // refill under hold: every output, and one range
+      set_hold(1'b1);
+      for (int p = 0; p < 8; p++)
+        send(p, unicast_cell(p, 0, (p + trial) % 8, random_below(2) == 1));
+      send(trial % 8, range_cell(trial % 8, 0, trial % 4, trial % 4 + 3, 1'b0, 2'b00));
+      wait_sources_done(100);
+      wait_drained("marker_at_hold_clear_setup");
+      faults = failures_of("marker_at_hold_clear_copies_intact");
+
+      // the write starts on the falling edge of apb_clk after this one. A marker placed in the cycle after this
+      // edge moves the element off phase, so that the swept marker makes a phase jump of jump cycles
+      @(negedge apb_clk);
+      grid = cycle;
+      mark = 0;
+      position = 0;
+      if (swept) begin
+        mark = grid + 32'(write_delay + hold_clear_lead + offset);
+        position = grid + 1;
+        while (((mark - position) & 32'd7) != 32'(jump))
+          position++;
+        note("marker_at_hold_clear_setup", mark >= position + 2,
+             $sformatf("marker at cycle %0d comes before the phase is placed at %0d", mark, position));
+        marker_extra = position;
+      end
+      recording = !swept;
+      launch = $time;
+      fork
+        set_hold(1'b0);
+        begin
+          wait (apb_started_at >= launch);
+          write_start = cycle;
+        end
+        if (swept) begin
+          while (cycle <= position)
+            next_cycle();
+          element_ref = position - 7;
+          marker_extra = mark;
+          while (cycle <= mark)
+            next_cycle();
+          marker_extra = 0;
+        end
+      join
+      wait_idle(400, "marker_at_hold_clear_copies_intact");
+      recording = 1'b0;
+
+      // a marker acted on in the last cycle of hold would be on the pins four cycles ahead of the first copy
+      if (!swept) begin
+        first_copy = -1;
+        foreach (records[i])
+          if (records[i].cycle > write_start && (first_copy < 0 || int'(records[i].cycle) < first_copy))
+            first_copy = int'(records[i].cycle);
+        records.delete();
+        write_delay = int'(write_start - grid);
+        hold_clear_lead = first_copy - int'(write_start) - 4;
+        note("marker_at_hold_clear_setup", first_copy >= 0 && hold_clear_lead >= 12,
+             $sformatf("first copy %0d cycles after the write that cleared hold", first_copy - int'(write_start)));
+        $display("hold clear: write starts %0d cycles after the apb_clk edge, first copy %0d cycles after its start",
+                 write_delay, first_copy - int'(write_start));
+        loaded = 1'b0;
+        faults = failures_of("marker_at_hold_clear_copies_intact") - faults;
+        return;
+      end
+      note("marker_at_hold_clear_setup", int'(write_start - grid) == write_delay,
+           $sformatf("write started %0d cycles after the apb_clk edge, %0d expected", write_start - grid, write_delay));
+
+      // a marker acted on under hold loads, one after it is only counted
+      reg_read(SLOT_ERRORS, count);
+      note("marker_at_hold_clear_window", count <= 1,
+           $sformatf("SLOT_ERRORS %0d after one marker %0d cycles from the write", count, offset));
+      loaded = count == 0;
+      if (loaded) begin
+        element_ref = mark - 7;
+        hold_clear_loads++;
+      end
+      else begin
+        reg_write(SLOT_ERRORS, 32'h0);
+        hold_clear_ignores++;
+      end
+      faults = failures_of("marker_at_hold_clear_copies_intact") - faults;
+
+      // a wrong copy can leave a queue damaged, so the next trial starts from a lone core reset
+      if (faults != 0) begin
+        core_reset_alone(10, 3, 1'b0, "marker_at_hold_clear_setup");
+        finish_lone_reset("marker_at_hold_clear_setup");
+        resume_after_lone_reset(0, "marker_at_hold_clear_setup");
+        marker_on = 1'b0;
+        element_ref = marker_ref;
+      end
+    endtask
+
+    task automatic run_marker_at_hold_clear();
+      int trial;
+      bit loaded;
+      int faults;
+      int loads;
+      int faulty;
+      power_on();
+      set_control(0, 1'b0, 1'b0);
+      scoreboard_check = "marker_at_hold_clear_copies_intact";
+      declare("marker_at_hold_clear_window");
+      marker_on = 1'b0;
+      element_ref = marker_ref;
+      marker_at_hold_clear(0, 0, 0, 1'b0, loaded, faults);
+
+      // every offset with every phase jump
+      trial = 1;
+      if (hold_clear_lead >= 12)
+        for (int offset = -12; offset <= 12; offset++) begin
+          loads = 0;
+          faulty = 0;
+          for (int jump = 1; jump < 8; jump++) begin
+            marker_at_hold_clear(trial, offset, jump, 1'b1, loaded, faults);
+            loads += int'(loaded);
+            faulty += int'(faults != 0);
+            trial++;
+          end
+          $display("marker %0d cycles from the write that clears hold: loaded in %0d of 7 trials, copy faults in %0d",
+                   offset, loads, faulty);
+        end
+      note("marker_at_hold_clear_window", hold_clear_loads > 0 && hold_clear_ignores > 0,
+           $sformatf("%0d markers loaded and %0d counted, so the window misses the edge at which hold clears",
+                     hold_clear_loads, hold_clear_ignores));
+      wait_idle(400, "marker_at_hold_clear_copies_intact");
+      settle_credits(100, "marker_at_hold_clear_copies_intact");
+      check_credit_state("marker_at_hold_clear_copies_intact");
+      check_counters("marker_at_hold_clear_copies_intact");
+    endtask
+
+    task automatic run_downstream_limit_zero();
+      int unsigned pulse_at;
+      int unsigned earlier [8];
+      int copies;
+      string outputs;
+      power_on();
+      set_control(0, 1'b0, 1'b0);
+      scoreboard_check = "downstream_limit_zero_data_order";
+      set_downstream_limit(0);
+      for (int o = 0; o < 8; o++) begin
+        sink_mode[o] = SINK_MANUAL;
+        sink_manual[o] = 0;
+      end
+      wait_cycles(8);
+      for (int o = 0; o < 8; o++)
+        earlier[o] = delivered[o];
+
+      // two cells queued for every output
+      for (int i = 0; i < 16; i++)
+        send(i % 8, unicast_cell(i % 8, 0, (i + i / 8) % 8, 1'b0));
+      wait_sources_done(200);
+      wait_cycles(60);
+      copies = 0;
+      for (int o = 0; o < 8; o++)
+        copies += int'(delivered[o] - earlier[o]) + (sink_beat[o] != 0 ? 1 : 0);
+      note("downstream_limit_zero_no_copy", copies == 0, $sformatf("%0d copies left with DOWNSTREAM_LIMIT 0", copies));
+
+      // one pulse per trial, in each cycle of a cell cycle, on every output
+      for (int o = 0; o < 8; o++)
+        for (int phase = 0; phase < 8; phase++) begin
+          pulse_at = next_phase_zero(cycle + 4) + 32'(phase);
+          while (cycle + 1 < pulse_at)
+            next_cycle();
+          for (int k = 0; k < 8; k++)
+            earlier[k] = delivered[k];
+          sink_manual[o] = 1;
+          wait_cycles(24);
+          copies = 0;
+          outputs = "";
+          for (int k = 0; k < 8; k++)
+            if (delivered[k] != earlier[k] || sink_beat[k] != 0) begin
+              copies += int'(delivered[k] - earlier[k]) + (sink_beat[k] != 0 ? 1 : 0);
+              outputs = {outputs, $sformatf(" %0d", k)};
+            end
+          note("downstream_limit_zero_no_copy", copies == 0,
+               $sformatf("one pulse on egress%0d_credit in a cycle of phase %0d let %0d copies leave on output%s", o,
+                         phase, copies, outputs));
+        end
+
+      set_downstream_limit(16);
+      for (int o = 0; o < 8; o++)
+        sink_mode[o] = SINK_AUTO;
+      resync_sinks();
+      wait_idle(1000, "downstream_limit_zero_data_order");
+      settle_credits(100, "downstream_limit_zero_data_order");
+      check_credit_state("downstream_limit_zero_data_order");
+      check_counters("downstream_limit_zero_data_order");
+    endtask
+
+    // the bench's side of a lone core reset, as core_reset_alone keeps it
+    task automatic note_core_reset();
+      core_reset_edge = $time;
+      core_in_reset = 1'b1;
+      reset_cycle = cycle;
+      cut_allowed = 1'b1;
+      model.core_reset();
+      hold_shadow = 1'b0;
+      downstream_limit_shadow = 16;
+      slot_errors_expected = 0;
+    endtask
+
+    // first marker three cycles after the release
+    task automatic prepare_release();
+      release_cycle = cycle;
+      marker_from = release_cycle + 3;
+      marker_ref = marker_from - 7;
+      marker_on = 1'b1;
+      start_without_marker = 1'b0;
+      start_marker_seen = 1'b0;
+      await_start = 1'b1;
+    endtask
+
+    // wait until a rising edge of clk_fast is half the gap away, so that it falls between the two pins
+    task automatic centre_on_fast_edge(int gap_ps);
+      time rise_at;
+      rise_at = fast_rise + 2 * fast_half_ps;
+      while (rise_at < $time + gap_ps / 2)
+        rise_at += 2 * fast_half_ps;
+      #(rise_at - gap_ps / 2 - $time);
+    endtask
+
+    // a lone APB reset that ends gap_ps before a lone core reset begins (apb_first), or a lone core reset that ends
+    // gap_ps before a lone APB reset begins
+    task automatic resets_apart(bit apb_first, int gap_ps, int round);
+      logic [31:0] status;
+      logic error;
+      int waits;
+      bit timed_out;
+      bit reached;
+      string pair;
+      pair = $sformatf("%s reset ending %0d ps before the %s reset began", apb_first ? "APB" : "core", gap_ps,
+                       apb_first ? "core" : "APB");
+      sources_hold = 1'b1;
+      sinks_hold = 1'b1;
+      // the rate is not known until STATUS is read, so the neighbors neither count credits nor judge edges
+      credit_blind = 1'b1;
+      edge_any_source = 1'b1;
+
+      // both pins change in one trigger at 0 ps, since a second trigger in the same time step could be lost
+      if (apb_first) begin
+        want_apb_reset_n = 1'b0;
+        -> pins_changed;
+        wait_cycles(30);
+        next_cycle();
+        centre_on_fast_edge(gap_ps);
+        want_apb_reset_n = 1'b1;
+        -> pins_changed;
+        #(gap_ps);
+        want_core_reset_n = 1'b0;
+        -> pins_changed;
+        note_core_reset();
+        wait_cycles(12);
+        prepare_release();
+        want_core_reset_n = 1'b1;
+        -> pins_changed;
+        core_reset_edge = $time;
+        core_in_reset = 1'b0;
+      end
+      else begin
+        next_cycle();
+        want_core_reset_n = 1'b0;
+        -> pins_changed;
+        note_core_reset();
+        wait_cycles(12);
+        prepare_release();
+        centre_on_fast_edge(gap_ps);
+        want_core_reset_n = 1'b1;
+        -> pins_changed;
+        core_reset_edge = $time;
+        core_in_reset = 1'b0;
+        #(gap_ps);
+        want_apb_reset_n = 1'b0;
+        -> pins_changed;
+        wait_cycles(30);
+        want_apb_reset_n = 1'b1;
+        -> pins_changed;
+      end
+
+      // the rate as STATUS gives it once the element has started
+      reached = 1'b0;
+      for (int i = 0; i < 40 && !reached; i++) begin
+        apb_transfer(1'b0, STATUS, 32'h0, 4'h0, status, error, waits, timed_out);
+        reached = !timed_out && error === 1'b0 && status[STATUS_STARTED] == 1'b1;
+        if (!reached)
+          wait_cycles(20);
+      end
+      note("resets_apart_rate_kept", reached && status[STATUS_RATE] == 1'b1 && status[STATUS_PENDING] == 1'b0,
+           $sformatf("STATUS %08h with the %s", status, pair));
+      $display("%s: %s rate%s", pair, status[STATUS_RATE] ? "reduced" : "full",
+               status[STATUS_PENDING] ? ", switch pending" : "");
+      bench_rate = status[STATUS_RATE];
+
+      // the initial credits went by unseen, so every input is resynchronized
+      wait_cycles(40);
+      await_start = 1'b0;
+      credit_blind = 1'b0;
+      finish_lone_reset("resets_apart_recovery", 1'b1);
+      wait_cycles(8);
+      edge_any_source = 1'b0;
+      last_edge = 0;
+      resume_after_lone_reset(2, "resets_apart_recovery");
+      sources_hold = 1'b0;
+      sinks_hold = 1'b0;
+      // the neighbors ran at the wrong rate until STATUS was read, so the counters start again at the reduced rate
+      if (!bench_rate) begin
+        rate_switch(1'b1, "resets_apart_recovery");
+        clear_counters();
+      end
+
+      // cells at the reduced rate on every input and output
+      for (int p = 0; p < 8; p++)
+        send(p, unicast_cell(p, 2, (p + round) % 8, random_below(2) == 1));
+      send(round % 8, range_cell(round % 8, 2, 0, 7, 1'b0, 2'b00));
+      wait_idle(600, "resets_apart_cells_intact");
+      settle_credits(100, "resets_apart_cells_intact");
+      check_counters("resets_apart_counters");
+    endtask
+
+    task automatic run_resets_apart();
+      int gaps [2] = '{1000, 3000};
+      int round;
+      power_on();
+      set_control(2, 1'b0, 1'b0);
+      scoreboard_check = "resets_apart_cells_intact";
+      rate_switch(1'b1, "resets_apart_rate_switch");
+      round = 0;
+      foreach (gaps[i]) begin
+        resets_apart(1'b1, gaps[i], round);
+        resets_apart(1'b0, gaps[i], round + 1);
+        round += 2;
+      end
+    endtask
+
   endclass
 
   sheki_se_bench bench;
@@ -3405,6 +3854,10 @@ module sheki_se_tb;
       "registers": bench.run_registers();
       "soak": bench.run_soak();
       "owed_slot": bench.run_owed_slot();
+      "marker_with_beat": bench.run_marker_with_beat();
+      "marker_at_hold_clear": bench.run_marker_at_hold_clear();
+      "downstream_limit_zero": bench.run_downstream_limit_zero();
+      "resets_apart": bench.run_resets_apart();
       default: bench.note("test_known", 1'b0, $sformatf("no run named %s", test_name));
     endcase
     bench.finish_bench();
