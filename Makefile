@@ -192,7 +192,7 @@ CTS_SETTINGS = $(CORNER_SETTINGS) MACRO_CLOCK_PINS CLOCK_BUFFERS CLOCK_ROOT_BUFF
 CLOCK_GATE_PLAN ?= first_branch
 ifeq ($(CLOCK_GATE_PLAN),registers)
 CTS_SCRIPTS = flow/cts_port_gates.tcl flow/clock_tree_common.tcl
-CTS_SETTINGS := $(filter-out CLOCK_GATE_OFFSET CLOCK_TRUNK_BUFFER CLOCK_TRUNK_PITCH,$(CTS_SETTINGS)) CLOCK_GATE_SPAN \
+CTS_SETTINGS := $(filter-out CLOCK_GATE_OFFSET CLOCK_TRUNK_BUFFER CLOCK_TRUNK_PITCH,$(CTS_SETTINGS)) CLOCK_GATE_REACH \
   CLOCK_LEAF_SLEW CLOCK_GATE_LATE
 else
 CTS_SCRIPTS = flow/cts.tcl flow/clock_gates.tcl flow/clock_tree_common.tcl
@@ -418,7 +418,6 @@ include scripts/netlist_sims.mk
 include scripts/rate_switch.mk
 include scripts/mutants.mk
 include scripts/eco.mk
-include scripts/eco_layout.mk
-include scripts/r12.mk
+include scripts/r13.mk
 include scripts/handoff.mk
 include scripts/clock_power.mk

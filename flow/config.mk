@@ -93,11 +93,12 @@ export CLOCK_DELAY_BUFFER = BUFx4f_ASAP7_75t_SL
 export CLOCK_BALANCE_STEP = 7
 export CLOCK_BALANCE_ROUNDS = 8
 
-# port clock gates of release 1.2: each at the middle of its own registers,
-# which must fit in a square of 50 um, as a sink of the one tree. Its leaves
-# may let the clock slew at the registers reach 60 ps at ss, about 37 ps at
-# tt, where sign-off allows 60
-export CLOCK_GATE_SPAN = 50
+# port clock gates beside their registers: each at the middle of its own
+# registers, none of which may lie more than 50 um from it (half the width
+# plus half the height of their box, the reach of a square of 50 um), as a
+# sink of the one tree. Its leaves may let the clock slew at the registers
+# reach 60 ps at ss, about 37 ps at tt, where sign-off allows 60
+export CLOCK_GATE_REACH = 50
 export CLOCK_LEAF_SLEW = 60
 
 # a gated branch may reach its registers up to 20 ps after the ungated ones at

@@ -27,10 +27,11 @@ if {$mux_output eq ""} {
 }
 lassign [$mux_output getAvgXY] found mux_x mux_y
 
-# each port gate at the middle of its own registers. A port whose registers
-# do not fit in the span must be split in the rtl, by a second gate wrapper
-# on the same enable, so that synthesis, scan and equivalence see both gates;
-# the layout does not clone gates on its own
+# each port gate at the middle of its own registers. A port whose farthest
+# register lies beyond the reach, half the width plus half the height of the
+# registers' box, must be split in the rtl, by a second gate wrapper on the
+# same enable, so that synthesis, scan and equivalence see both gates; the
+# layout does not clone gates on its own
 set port_gates [lmap iterm [loads_of [$mux_output getNet]] {
   expr {[is_gate [$iterm getInst]] ? [$iterm getInst] : [continue]}
 }]
@@ -38,7 +39,7 @@ if {$port_gates eq {}} {
   error "cts: no cell matching $::env(CLOCK_GATE_CELLS) on the mux output"
 }
 set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
-set span [expr {$::env(CLOCK_GATE_SPAN) * $dbu}]
+set reach [expr {$::env(CLOCK_GATE_REACH) * $dbu}]
 foreach gate $port_gates {
   set loads [loads_of [[output_of $gate] getNet]]
   set xs {}
@@ -57,9 +58,9 @@ foreach gate $port_gates {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$width > $span || $height > $span} {
-    error [format "cts: the registers of %s span %.1f x %.1f um, more than %s um" [$gate getName] \
-      [expr {double($width) / $dbu}] [expr {double($height) / $dbu}] $::env(CLOCK_GATE_SPAN)]
+  if {($width + $height) / 2 > $reach} {
+    error [format "cts: the registers of %s span %.1f x %.1f um, a reach of more than %s um" [$gate getName] \
+      [expr {double($width) / $dbu}] [expr {double($height) / $dbu}] $::env(CLOCK_GATE_REACH)]
   }
   set middle_x [expr {int($sum_x / [llength $loads])}]
   set middle_y [expr {int($sum_y / [llength $loads])}]

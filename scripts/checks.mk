@@ -4,7 +4,7 @@ FLOORPLAN_CHECK = openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 FLOORPLAN_CASE = tests/cases/floorplan_bad
 
 .PHONY: ci check-floorplan check-floorplan-detailed check-floorplan-case check-clock-tree check-clock-tree-case \
-  signoff-ci signoff-ci-eco signoff-early signoff-run signoff-run-eco signoff
+  signoff-ci signoff-early signoff-run signoff
 
 ci:
 	bash scripts/ci_steps.sh
@@ -22,15 +22,6 @@ SIGNOFF_FLAGS ?=
 
 signoff-run: views
 	$(SIGNOFF) run signoff/sheki_se.toml $(SIGNOFF_FLAGS)
-
-# the same on the layout of release 1.1, the eco's, against its frozen start;
-# build/signoff/sheki_se_eco1 holds the report
-signoff-run-eco: views eco-src
-	$(SIGNOFF) run signoff/sheki_se_eco1.toml $(SIGNOFF_FLAGS)
-
-# the function checks of CI on the patched design of release 1.1
-signoff-ci-eco: views eco-src
-	$(SIGNOFF) run signoff/sheki_se_eco1.toml -j $(CI_JOBS) --only $(CI_CHECKS) --out $(BUILD)/signoff_ci_eco
 
 # everything from a clean checkout to GDS, then the command and the project's own checks
 signoff:

@@ -47,26 +47,27 @@ finish() {
 
 # the register file views and the patched copy first, since the steps below
 # read them and would otherwise write them at the same time
-start views make views eco-src
+start views make views eco-src r121-src
 finish
 
 # independent of the flow: the function checks of the committed RTL of 1.0 and
-# of the patched RTL that releases 1.1 and 1.2 share
+# of the patched RTL of release 1.3, and the new tests of 1.3 on the RTL of 1.2.1
 start signoff_ci make signoff-ci CI_JOBS=$function_jobs
-start signoff_ci_r12 make signoff-ci-r12 CI_JOBS=$function_jobs
+start signoff_ci_r13 make signoff-ci-r13 CI_JOBS=$function_jobs
 start floorplan_case make check-floorplan-case
-start place make r12-ci-place NUM_CORES=$layout_threads
+start bench_release make r13-bench-release R13_RELEASE_THREADS=1
+start place make r13-ci-place NUM_CORES=$layout_threads
 
 # on the global placement of the newest release's design
 ended=""
 while [ "$ended" != place ]; do
   finish
 done
-start signoff_early make signoff-early-r12 CI_JOBS=$early_jobs
+start signoff_early make signoff-early-r13 CI_JOBS=$early_jobs
 
 # the layout stages hash the thread count, so the equivalence takes the flow's
-start equivalence make r12-ci-equiv NUM_CORES=$layout_threads
-start floorplan make r12-ci-floorplan NUM_CORES=$layout_threads
+start equivalence make r13-ci-equiv NUM_CORES=$layout_threads
+start floorplan make r13-ci-floorplan NUM_CORES=$layout_threads
 
 while [ ${#step_names[@]} -gt 0 ]; do
   finish

@@ -7,10 +7,10 @@ CLOCK_POWER_BUILD = $(BUILD)/clock_power
 CLOCK_POWER_THREADS = 4
 
 # the layout: its database (or a DEF) and its extraction
-CLOCK_POWER_DB ?= $(ECO_FINAL_DIR)/$(DESIGN_NAME).odb
-CLOCK_POWER_SPEF ?= $(ECO_FINAL_DIR)/$(DESIGN_NAME).spef
+CLOCK_POWER_DB ?= $(R13_FINAL_DIR)/$(DESIGN_NAME).odb
+CLOCK_POWER_SPEF ?= $(R13_FINAL_DIR)/$(DESIGN_NAME).spef
 # the results go to a folder named after the layout's folder under the build
-# folder: build/clock_power/eco1_final for the default
+# folder: build/clock_power/r13_final for the default
 CLOCK_POWER_LAYOUT = $(subst /,_,$(patsubst $(BUILD)/%,%,$(patsubst %/,%,$(dir $(CLOCK_POWER_DB)))))
 CLOCK_POWER_DIR ?= $(CLOCK_POWER_BUILD)/$(CLOCK_POWER_LAYOUT)
 
@@ -21,7 +21,7 @@ CLOCK_POWER_MUX_OUTPUT = *u_test_mux.u_select/Y
 CLOCK_POWER_LIB_FILES = $(foreach vt,$(LAYOUT_VT),$(foreach group,$(CELL_GROUPS),\
   $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*))) $(MACRO_LIB)
 
-# duties of the enables, from the testbench of release 1.1 with the monitor bound
+# duties of the enables, from the patched testbench with the monitor bound
 # onto every se_clock_gate. sustained: run workload over its measured window of
 # 2,000 cycles, the window_on window that the bench reports as FIGURE
 # window_start_ns / window_end_ns; idle ports: run hotspot over its first
@@ -54,7 +54,7 @@ $(CLOCK_POWER_SIM_DIR)/workload.log $(CLOCK_POWER_SIM_DIR)/hotspot.log: BENCH_DI
 $(CLOCK_POWER_SIM_DIR)/workload.log $(CLOCK_POWER_SIM_DIR)/hotspot.log: NUM_CORES = $(CLOCK_POWER_THREADS)
 $(CLOCK_POWER_SIM_DIR)/workload.log $(CLOCK_POWER_SIM_DIR)/hotspot.log: $(CLOCK_POWER_SIM_DIR)/%.log: \
   $(CLOCK_POWER_SIM_DIR)/inputs.sha
-	@echo "clock power: run $* of the release 1.1 testbench with the duty monitor"
+	@echo "clock power: run $* of the patched testbench with the duty monitor"
 	@printf '%s\n' $(CLOCK_POWER_BENCH_FILES) > $(CLOCK_POWER_SIM_DIR)/files.f
 	@(cd $(CLOCK_POWER_SRC) && $(call run_bench,$(abspath $(CLOCK_POWER_SIM_DIR))/files.f,$*,$(abspath $@).new)); \
 	  grep -q '^BENCH PASS' $@.new || { echo "clock power: run $* did not pass ($@.new)"; exit 1; }

@@ -1,37 +1,44 @@
-# release 1.1 is an eco on the 1.0 layout. The patches in eco/ are applied to a
-# copy of the project under the build folder, and the copy's own make builds and
-# tests the patched design there; the committed RTL and scripts stay those of 1.0
-ECO_NAME = eco1
+# the committed RTL and scripts are those of release 1.0. Each later release is
+# a copy of the project under the build folder with patches of eco/ applied,
+# whose own make builds and tests it: release 1.1 was an eco on the 1.0 layout,
+# releases 1.2 and 1.3 are new layouts. This copy takes every patch and is
+# release 1.3; the copy of release 1.2.1 takes the patches of release 1.1
+ECO_NAME = patched
 ECO_DIR = $(BUILD)/$(ECO_NAME)
 ECO_SRC = $(ECO_DIR)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_BUILD = $(abspath $(ECO_DIR))
 ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(ECO_BUILD)
+ECO_RTL_FILES = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
 
 # every file that builds or tests the design; documents and records stay out,
 # so that editing them does not make a new copy
 ECO_LEFT_OUT = build .git doc runs README.rst
 ECO_COPIED = $(shell find . $(foreach name,$(ECO_LEFT_OUT),-path ./$(name) -prune -o) -type f -print | LC_ALL=C sort)
 
-.PHONY: eco-src eco-synth eco-bench eco-rate-switch eco-rate-switch-case eco-rate-switch-release eco-rate-switch-netlist \
+.PHONY: eco-src eco-synth eco-bench eco-rate-switch eco-rate-switch-case eco-rate-switch-release \
   eco-mutant-cases eco-grant-bound
+
+# the copy is made apart and then synchronized by content, so that a file whose content stays the
+# same is never rewritten under a run that reads it. $(1): folder of the copy, $(2): patches
+define patched_copy
+	@rm -rf $(1)/src.new
+	@mkdir -p $(1)/src.new $(1)/src
+	@tar -cf - $(ECO_COPIED) | tar -xf - -C $(1)/src.new
+	@for patch in $(2); do \
+	  patch -p1 -s -d $(1)/src.new < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	  echo "eco: applied $$patch to $(1)/src"; \
+	done
+	@rsync -a --checksum --delete --exclude=/patched $(1)/src.new/ $(1)/src/
+	@rm -rf $(1)/src.new
+	@touch $@
+endef
 
 $(ECO_DIR)/src.sha: FORCE
 	$(call stamp,$(ECO_COPIED),)
 
-# the copy is made apart and then synchronized by content, so that a file whose content stays the
-# same is never rewritten under a run that reads it
 $(ECO_SRC)/patched: $(ECO_DIR)/src.sha
-	@rm -rf $(ECO_DIR)/src.new
-	@mkdir -p $(ECO_DIR)/src.new $(ECO_SRC)
-	@tar -cf - $(ECO_COPIED) | tar -xf - -C $(ECO_DIR)/src.new
-	@for patch in $(ECO_PATCHES); do \
-	  patch -p1 -s -d $(ECO_DIR)/src.new < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
-	  echo "eco: applied $$patch"; \
-	done
-	@rsync -a --checksum --delete --exclude=/patched $(ECO_DIR)/src.new/ $(ECO_SRC)/
-	@rm -rf $(ECO_DIR)/src.new
-	@touch $@
+	$(call patched_copy,$(ECO_DIR),$(ECO_PATCHES))
 
 # the design as sign-off reads it, with the patched files in place of the committed ones
 $(ECO_DIR)/design.json: $(ECO_SRC)/patched
@@ -57,10 +64,6 @@ eco-rate-switch-case: eco-src
 # listed checks
 eco-rate-switch-release: eco-src
 	@$(ECO_MAKE) rate-switch-release RATE_SWITCH_RELEASE_RTL="$(abspath $(RTL_FILES))"
-
-# the rate switch on the final netlist of the eco
-eco-rate-switch-netlist: eco-src eco-final
-	@$(ECO_MAKE) rate-switch-netlist RATE_SWITCH_NETLIST=$(ECO_BUILD)/final/$(DESIGN_NAME).v
 
 # the mutant cases and the grant bound on the patched RTL
 eco-mutant-cases: eco-src

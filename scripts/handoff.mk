@@ -1,9 +1,9 @@
-# hand-off views for the chip, from the layout of the newest release, 1.2
-# (eco-handoff gives those of 1.1, HANDOFF_LAYOUT_DIR=$(FINAL_DIR) those of 1.0).
+# hand-off views for the chip, from the layout of the newest release, 1.3
+# (r12-handoff gives those of 1.2).
 # Each mode and corner has a layout session of its own, which writes that
 # Liberty view; the slow sessions also write their mode's constraints, and full
 # at slow the abstract
-HANDOFF_LAYOUT_DIR ?= $(R12_FINAL_DIR)
+HANDOFF_LAYOUT_DIR ?= $(R13_FINAL_DIR)
 HANDOFF_DB = $(HANDOFF_LAYOUT_DIR)/$(DESIGN_NAME).odb
 HANDOFF_LAYOUT_GDS = $(HANDOFF_LAYOUT_DIR)/$(DESIGN_NAME).gds
 HANDOFF_DIR ?= $(BUILD)/handoff

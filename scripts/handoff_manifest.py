@@ -42,9 +42,9 @@ def main():
             sys.exit("handoff manifest: no stamp %s" % stamp)
         return sha256(stamp)[:12]
 
-    # the layout of 1.0 comes from make final, that of release 1.1 from the eco on it
-    layout_target = "make eco-final" if os.path.basename(os.path.dirname(os.path.abspath(final))) == "eco1" \
-        else "make final"
+    # the layout of release 1.3 comes from make r13-final, that of 1.2 from make r12-reference
+    layout_targets = {"r13": "make r13-final", "r12": "make r12-reference"}
+    layout_target = layout_targets.get(os.path.basename(os.path.dirname(os.path.abspath(final))), "make final")
     final_run = "%s, stage stamp %s" % (layout_target, stage(os.path.join(final, "inputs.sha")))
     gds_run = "%s, GDS merge, stamp %s" % (layout_target, stage(os.path.join(final, "gds.sha")))
 

@@ -24,36 +24,34 @@ step() {
   tail -n 12 "build/signoff_steps/$name.log"
 }
 
-# release 1.0: the layout to GDS, which the eco of release 1.1 starts from
-step flow make final
+# release 1.2, the layout of the patched RTL of release 1.2.1, whose outline and pins the chip holds
+step r12 make r12-reference r12-handoff
 
-# release 1.1: the eco on the 1.0 layout, the frozen start of release 1.2
-step eco make eco-final eco-equiv
+# release 1.3: the patched rtl through the whole flow, and the hand-off views of its layout
+step r13 make r13-final r13-equiv
+step handoff make handoff
+step views make check-views check-mux-constraints r13-lef
+step views_case make check-views-case check-mux-constraints-case r13-lef-case
 
-# release 1.2: the patched rtl through the whole flow, and the hand-off views of its layout and of 1.1's
-step r12 make r12-final r12-equiv
-step handoff make handoff eco-handoff
-step views make check-views check-mux-constraints r12-lef
-step views_case make check-views-case check-mux-constraints-case r12-lef-case
+# the sign-off command on the 1.3 layout
+step signoff make signoff-run-r13
 
-# the sign-off command on the 1.2 layout; releases 1.0 and 1.1 have signoff-run and signoff-run-eco
-step signoff make signoff-run-r12
-
-# the project's own checks on the 1.2 layout and netlist and on the patched RTL, and their bad cases
-step floorplan make r12-floorplan
-step floorplan_case make r12-floorplan-case
-step clock_tree make r12-clock-tree
-step clock_tree_case make r12-clock-tree-case
-step clock_power make r12-clock-power
-step clock_power_case make r12-clock-power-case clock-power-case
-step scan_shift make r12-scan-shift
-step scan_shift_swap_case make r12-scan-shift-swap-case
-step four_state make r12-four-state
-step four_state_case make r12-four-state-case
+# the project's own checks on the 1.3 layout and netlist and on the patched RTL, and their bad cases
+step floorplan make r13-floorplan
+step floorplan_case make r13-floorplan-case
+step clock_tree make r13-clock-tree
+step clock_tree_case make r13-clock-tree-case
+step clock_power make r13-clock-power
+step clock_power_case make r13-clock-power-case clock-power-case
+step scan_shift make r13-scan-shift
+step scan_shift_swap_case make r13-scan-shift-swap-case
+step four_state make r13-four-state
+step four_state_case make r13-four-state-case
+step bench_release make r13-bench-release
 step rate_switch make eco-rate-switch
-step rate_switch_netlist make r12-rate-switch-netlist
-step rate_switch_starts make r12-rate-switch-starts
-step rate_switch_start_cases make r12-rate-switch-start-cases
+step rate_switch_netlist make r13-rate-switch-netlist
+step rate_switch_starts make r13-rate-switch-starts
+step rate_switch_start_cases make r13-rate-switch-start-cases
 step rate_switch_case make eco-rate-switch-case
 step rate_switch_release make eco-rate-switch-release
 step staging_still make eco-staging-still

@@ -1,5 +1,6 @@
-# tables that both layouts are judged by: release 1.0 (sheki_se.toml) and
-# release 1.1 (sheki_se_eco1.toml) include this file beside the limits
+# tables that every layout is judged by: the configurations of each release
+# (sheki_se.toml for 1.0, sheki_se_r13.toml for 1.3) include this file beside
+# the limits
 
 [[mode]]
 name = "full"
