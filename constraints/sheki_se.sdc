@@ -148,7 +148,8 @@ set core_running [get_cells {*u_registers.u_core_running.first_stage* *u_registe
 set_max_delay 1000 -ignore_clock_latency -from $core_reset -to $core_running
 set_false_path -hold -from $core_reset -to $core_running
 
-# resets: both pins are asynchronous and reach only reset synchronizers, which release on two edges of their own clock
+# resets: both pins are asynchronous and reach only reset synchronizers, which release on two edges of their own clock,
+# those of the clock mux through an OR of the two pins
 set reset_ports [get_ports {core_reset_n apb_reset_n}]
 set_max_delay 1000 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports

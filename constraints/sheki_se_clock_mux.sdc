@@ -130,8 +130,9 @@ set core_running [::se_mux_cells {u_registers.u_core_running.first_stage* u_regi
 set_max_delay 1000 -ignore_clock_latency -from $core_reset -to $core_running
 set_false_path -hold -from $core_reset -to $core_running
 
-# both reset pins are asynchronous and reach only reset synchronizers and the
-# mux control flops, which release on two edges of their own clock
+# both reset pins are asynchronous and reach only reset synchronizers, which
+# release on two edges of their own clock, those of the mux through an OR of
+# the two pins; the mux control flops are cleared by those synchronizers
 set reset_pins [list [::se_mux_port core_reset_n] [::se_mux_port apb_reset_n]]
 set_max_delay 1000 -ignore_clock_latency -through $reset_pins
 set_false_path -hold -through $reset_pins

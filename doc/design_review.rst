@@ -11,7 +11,8 @@ specification and the proposed change alone, and gave rows E1 to E8. The change 
 port clock gates beside their registers, was reviewed in the same way before its scripts changed, and
 gave rows G1 to G10; its runs are recorded in ``runs/release-1.2.rst``. Row T1 is the testbench fault
 that the release run of 1.2 found, and row T2 the power-on margin worked out for release 1.2.1
-(``runs/release-1.2.1.rst``). Tests are bench runs, named by
+(``runs/release-1.2.1.rst``). Rows F1 to F4 are faults of the RTL of release 1.2.1 and the rule of
+its reset pins, which release 1.3 mends (``runs/release-1.3.rst``). Tests are bench runs, named by
 their ``+test`` argument, and rate-switch runs, named by their ``+direct`` argument. A row whose run
 needs the clock tree, routing or IR analysis is covered from the first full pass of the flow.
 
@@ -407,5 +408,56 @@ needs the clock tree, routing or IR analysis is covered from the first full pass
      - None to the element. The integration notes (section Power-on) give the margin and require
        both resets of every element to be released within one clk_fast cycle.
      - None for unequal releases; every bench run releases both resets in one cycle. ``make
-       r12-power-on`` shows the first clk_core edge at the fifth clk_fast edge after the release and
+       r13-power-on`` shows the first clk_core edge at the fifth clk_fast edge after the release and
        the first sample at the seventh
+   * - F1
+     - A drained element whose phase differs from the fabric's, under hold, with an out-of-phase
+       marker on the pins in the cycle of beat 0 of a cell on any input. The marker was judged
+       against ``drained``, which describes the cycle before, so the phase jumped while beat 0 sat
+       in the input register, and the cell's write window took part of its banks from the old phase
+       and part from the new: a copy left with another beat of its cell as beat 0.
+     - high
+     - A marker loads only if no ``ingressN_valid`` was captured at its edge. Otherwise it is
+       ignored and counts a slot error when it is out of phase (Sheki-SE interface, section Slot
+       marker). Beats captured earlier are ruled out by ``drained``.
+     - ``marker_with_beat`` (every input, markers 3 cycles before to 3 after beat 0), which fails on
+       the RTL of release 1.2.1 (``make r13-bench-release``)
+   * - F2
+     - The same element with cells queued for every output, and an out-of-phase marker that loads
+       at the edge at which a ``CONTROL`` write clears hold. The candidate heads and credit of the
+       output that selects in the first cycle of the new phase were registered from the old phase,
+       so that output sent a copy of a cell for another output, or of another cell's beats. The bench
+       found a second case one cycle later: a marker judged in the first cycle without hold, while
+       ``drained`` still read 1, loaded with a select of the old phase in flight.
+     - high
+     - A marker loads only with hold set in the cycle in which it is judged, and no output selects
+       in the first cycle of a new phase (``phase_loaded``).
+     - ``marker_at_hold_clear`` (markers 12 cycles before to 12 after the write, every phase jump),
+       which fails at both offsets on the RTL of release 1.2.1 (``make r13-bench-release``)
+   * - F3
+     - ``DOWNSTREAM_LIMIT`` 0, an output at count 0 with cells queued, and one egress credit pulse
+       two cycles before the output's select cycle. The registered pulse counted as a credit ahead
+       of the cap, so one copy left, and the count wrapped back to the limit.
+     - medium
+     - The pulse counts toward the next select only below a nonzero limit. The same term covers a
+       limit lowered to 0 at the edge before an output's select, which the old term let through on
+       a count that the cap had already cleared. That case is argued, not tested.
+     - ``downstream_limit_zero`` (one pulse in each of the 8 cycles of a cell cycle on every
+       output), which fails on the RTL of release 1.2.1 (``make r13-bench-release``)
+   * - F4
+     - A lone APB reset that ends as a lone core reset begins, or the reverse, at reduced rate. The
+       clock mux takes its power-on reset from an OR of the two pins, so any overlap clears it. A
+       long one returns the element to full rate among neighbors at reduced rate, and a short one
+       can clear some of its three reset synchronizers and not others and give clk_core a short
+       phase. The integration notes said nothing of it, and the constraints' comments said that the
+       pins reached only reset synchronizers.
+     - high
+     - None in the RTL. The integration notes (section Resets) require the two pins never to
+       overlap outside power-on, with the rise of one at least 1 ns ahead of the fall of the other
+       at the pins, and the comments name the OR. A mux that samples each pin on clk_fast and
+       filters the overlap was built and set aside, because it leaves the mux unreset for the first
+       clk_fast cycles after power is applied and starts clk_core three cycles later
+       (``runs/release-1.3.rst``).
+     - ``resets_apart`` (lone resets 1 and 3 ns apart, in both orders, at reduced rate: the rate is
+       kept and cells pass), which passes on the RTL of release 1.2.1 too. An overlap is not
+       simulated, since a zero-delay run cannot show a short pulse

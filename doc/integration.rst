@@ -12,16 +12,13 @@ specification and its ports and registers in the Sheki-SE interface.
 Releases
 ========
 
-Release 1.2 has the function, registers, ``ID`` (0x5345_0002), outline, pins and fabric sequences of
-release 1.1, so software and the chip's sequences cannot tell the two apart and need not. Its LEF
-equals that of 1.1 pin for pin (``make r12-lef``). What changes for the chip is the inside of the
-clock tree: the port clock gates stand beside their registers, the tree is shorter (at most 271 ps
-from the clock pins at SS, against 338 ps in 1.1), and the clock-tree power falls. The chip must
-take the timing views, netlist, parasitics and GDS of 1.2 together, and its own power budget for the
-block from the sign-off figures of 1.2 (Release 1.2: port clock gates beside their registers). A
-chip that keeps the views of 1.1 for a 1.2 block times its ports against the wrong clock arrivals.
-Release 1.2.1 changes only a testbench check, so its layout, views, netlist, SPEF and GDS are those of
-1.2, and a chip built with 1.2 needs no change.
+Release 1.3 has the registers, ``ID`` (0x5345_0002), outline, pins and fabric sequences of release
+1.2, and its LEF equals that of 1.2 pin for pin (``make r13-lef``). It mends three faults of the RTL
+and is laid out again with the flow of 1.2, so the chip must take the timing views, netlist,
+parasitics and GDS of 1.3 together (Release 1.3: marker, downstream limit and reset rules).
+Software and the fabric sequences need no change. The chip's reset controller must keep the two
+reset pins of an element from overlapping outside power-on, as section Resets states; this rule held
+for every earlier release too.
 
 .. list-table::
    :header-rows: 1
@@ -42,6 +39,11 @@ Release 1.2.1 changes only a testbench check, so its layout, views, netlist, SPE
    * - 1.2.1
      - 0x5345_0002
      - The layout of 1.2, with the testbench's drained-silence check judging only defined outputs
+   * - 1.3
+     - 0x5345_0002
+     - A new layout. A marker no longer sets the phase of a drained element at the edge that
+       captures a beat 0 or in the first cycle without hold, no output selects in the first cycle
+       of a new phase, and ``DOWNSTREAM_LIMIT`` 0 stops every output
 
 Outline and pins
 ================
@@ -120,8 +122,8 @@ The block adds at most 420 ps of insertion from its clock pins to its registers,
 specification's limit. The port budgets below count from the mean clock arrival at the port
 registers, which the hand-off constraints resolve at the slow corner to the register nearest the
 mean. The table gives that register's arrival after the clock pin on the final layout of release
-1.1, midway between its early and late arrival. The tree of release 1.2 is shorter, and its
-arrivals are those that its own views carry.
+1.1, midway between its early and late arrival. The trees of releases 1.2 and 1.3 are shorter, and
+their arrivals are those that their own views carry.
 
 .. list-table:: Mean clock arrival at the port registers, from the clock pin (ps)
    :header-rows: 1
@@ -282,6 +284,16 @@ synchronizer on two edges of its own clock. ``test_mode`` holds every synchroniz
        gates off, and the fast side is enabled through the normal handshake, so no short phase
        appears.
 
+The clock mux takes its power-on reset from an OR of the two pins, so both pins low together is a
+power-on of the mux however briefly they overlap. An overlap clears the mux and returns the element
+to full rate while its neighbors may run at reduced rate. An overlap too short to reach all three of
+the mux's reset synchronizers as a full pulse can clear some and miss others, which either returns
+the element to full rate or drops the running gate's enable at any point of its clock and gives
+clk_core a short phase. The chip's reset controller must therefore never let the two pins overlap except at
+power-on. Where a lone reset of one domain ends and a lone reset of the other begins, the rising edge
+of the first must reach the element's pin at least 1 ns before the falling edge of the second, over
+the skew of the two reset nets. One write to a reset register that does both breaks this rule.
+
 A neighbor's cell that meets an ingress port in reset is lost, so the lone-reset sequence below
 holds the neighbors first.
 
@@ -320,13 +332,13 @@ The neighbors ignore the undefined outputs of step 2 because every element count
 element's outputs become defined. The clock mux's fast-side reset synchronizer takes the release at
 the first or second rising edge of clk_fast after it, depending on where the release falls, and
 releases the fast enable's synchronizer one edge later. The enable passes that synchronizer in two
-more edges, and the gate passes the edge after. The first clk_core edge is therefore the fifth or sixth rising
-edge of clk_fast after the release. That edge resets the
-registers behind every ``ingressN_credit`` and ``egressN_valid`` output, which are defined from then
-on. The core reset synchronizer releases the logic after two clk_core edges, so the port registers of
+more edges, and the gate passes the edge after. The first clk_core edge is therefore the fifth or
+sixth rising edge of clk_fast after the release. That edge resets the registers behind every
+``ingressN_credit`` and ``egressN_valid`` output, which are defined from then on. The core reset
+synchronizer releases the logic after two clk_core edges, so the port registers of
 ``egressN_credit``, ``ingressN_valid`` and ``ingress_slot`` first take their pins at the third
 clk_core edge, the seventh rising edge of clk_fast at the earliest. A beat counts only later still,
-once the port has armed after the start. ``make r12-power-on`` shows the early case on the netlist.
+once the port has armed after the start. ``make r13-power-on`` shows the early case on the netlist.
 
 .. list-table:: Power-on, in rising edges of clk_fast after the release
    :header-rows: 1
@@ -466,9 +478,9 @@ must treat as a black box.
 Hand-off views
 ==============
 
-``make handoff`` writes the views into ``build/handoff`` from the final layout of release 1.2
-(``make eco-handoff`` writes those of 1.1 into ``build/eco1/handoff``, and
-``HANDOFF_LAYOUT_DIR=build/final`` gives those of 1.0), each Liberty view in a layout session of its own, and a manifest (``manifest.csv``) that names
+``make handoff`` writes the views into ``build/handoff`` from the final layout of release 1.3
+(``make r12-handoff`` writes those of 1.2 into ``build/r12/handoff``), each Liberty view in a layout
+session of its own, and a manifest (``manifest.csv``) that names
 each file, what it is, the run and stage stamp that made it, the commit of the checkout and the
 file's SHA-256.
 

@@ -217,8 +217,11 @@ Slot marker
 -----------
 
 ``ingress_slot`` high in a cycle means that the cycle after the edge that captures it has phase 0.
-The fabric raises it once every eight cycles. It sets the phase only while the element is drained or
-has not started, and counts a slot error when it disagrees with the phase at any other time.
+The fabric raises it once every eight cycles. A marker is judged in that cycle, the one after the
+edge that captures it. It sets the phase if the element has not started, or if in that cycle
+``drained`` is 1, hold is set and no ``ingressN_valid`` was captured at the same edge as the marker.
+Otherwise it is ignored, and it counts a slot error when it disagrees with the phase. The table of
+requests that meet gives the outcomes.
 
 APB register port
 =================
@@ -433,10 +436,20 @@ These are the outcomes wherever two requests meet on one address or resource.
      - The clear wins and the count is 0.
    * - A counter event at 0xFFFF_FFFF
      - The count stays at 0xFFFF_FFFF.
+   * - A marker while not started
+     - The phase is loaded, whatever it was.
+   * - A marker while drained, with hold set, and no ``ingressN_valid`` captured at its edge
+     - The phase is loaded, whatever it was.
    * - A marker while not drained
      - Ignored. A slot error is counted unless t would have become 0 at that edge anyway.
-   * - A marker while drained or not started
-     - The phase is loaded, whatever it was.
+   * - A marker captured at the same edge as a beat 0, or any ``ingressN_valid``, while drained
+     - Ignored, as while not drained. The cell is written and sent on the phase that the element
+       keeps.
+   * - A marker judged in the first cycle without hold, while ``drained`` still reads 1
+     - Ignored, as while not drained.
+   * - A marker that sets the phase at the edge at which a ``CONTROL`` write clears hold
+     - The phase is loaded. No output selects in the first cycle of the new phase, and the output
+       that would have selected then selects eight cycles later.
    * - ``SWITCH`` written while not held or not drained
      - PSLVERR, and nothing changes.
    * - ``SWITCH`` written for the active rate
@@ -491,4 +504,6 @@ apb_clk edges after the release; every neighbor is in reset then too. They are d
 first clk_core edge after the release (``apb_pready`` and ``apb_pslverr`` from the second apb_clk
 edge). After the reset, ingress ports arm and
 credits are returned only once the element has started. While ``apb_reset_n`` is low the APB port
-answers nothing. Neither reset alone changes the active rate.
+answers nothing. Neither reset alone changes the active rate. Both low together, however briefly, is
+a power-on of the clock mux, so two lone resets must not overlap (Sheki-SE integration notes,
+section Resets).

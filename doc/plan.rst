@@ -622,15 +622,16 @@ The ungated registers hang below one top buffer on the same net, and delay buffe
 branches keep skew within 80 ps. Both releases keep this tree, so that their layouts rebuild
 unchanged.
 
-Release 1.2 places each gate beside its own registers, as the last level of the tree that is shared
-with other registers:
+Releases 1.2 and 1.3 place each gate beside its own registers, as the last level of the tree that
+is shared with other registers:
 
 - The gate stands at the mean position of the registers that it gates and drives only them, through
   a tree of its own. No ungated sink and no register of another port hangs below it.
-- One gate serves a port whose gated registers fit in a square of 50 um. In the layout of release
-  1.2 every port fits: the ingress ports' 512 gated registers span 25 to 42 um by 15 to 23 um, and
-  the egress ports' 64 span 15 to 30 um by 11 to 46 um. The clock tree stage stops on a port that
-  does not fit and never clones a gate by itself. Such a port would be split by function, its input
+- One gate serves a port whose gated registers all lie within 50 um of it, counted as half the
+  width plus half the height of their box, which is the reach of a square of 50 um. In the layout
+  of release 1.3 every port fits: the ingress ports' 512 gated registers span 26 to 39 um by 17 to
+  23 um, and the egress ports' 64 span 7 to 54 um by 8 to 14 um, a reach of 32 um at most. The
+  clock tree stage stops on a port that does not fit and never clones a gate by itself. Such a port would be split by function, its input
   register on one gate and its alignment buffer on a second ``se_clock_gate`` with the same enable and
   test enable, as an RTL patch in ``eco/`` with its own equivalence run, so that synthesis, scan and
   equivalence see two gates like any other. The port then has two gates, and the count rises above
@@ -681,12 +682,13 @@ with other registers:
        arrival as the ungated valid and framing registers, so every port register stays within 30 ps
        of the mean, inside sign-off's 5% of the period (50 ps full rate, 67 ps reduced rate).
 
-Release 1.2 must draw at least 20% less clock-tree power than release 1.1 in the sustained workload
-and 15% less with idle ports. The clock-tree power is that of every cell from the mux output to the
-registers at TT and full rate on the extracted layout, with the clock switching at its full rate at
-the mux output and each gate's output at the duty of its enable in the RTL runs (``make
-r12-clock-power``). In sign-off's own workload, ``clock_power_mw`` and ``power_mw`` must each come at
-least 1.0 mW below those of release 1.1.
+Releases 1.2 and 1.3 must draw at least 20% less clock-tree power than release 1.1 in the sustained
+workload and 15% less with idle ports. The clock-tree power is that of every cell from the mux output
+to the registers at TT and full rate on the extracted layout, with the clock switching at its full
+rate at the mux output and each gate's output at the duty of its enable in the RTL runs. ``make
+r13-clock-power`` measures the 1.3 layout and compares it with the figures of the 1.1 layout in
+``runs/clock-power-1.1.tsv``. In sign-off's own workload, ``clock_power_mw`` and ``power_mw`` must
+each come at least 1.0 mW below those of release 1.1.
 
 Clock domain crossings
 ----------------------
@@ -749,7 +751,9 @@ a synchronized reset, or none, because ASAP7 has no scan flop with an asynchrono
    * - Both (power-on)
      - As both of the above, and the clock mux also returns to full rate. Its reset turns both
        gates off, and the fast side is enabled through the normal handshake, so no short phase
-       appears.
+       appears. The mux takes its power-on reset from an OR of the two pins, so the
+       two must never be low together outside a power-on (Sheki-SE integration notes, section
+       Resets).
 
 No port accepts a transfer while the logic behind it is in reset. A neighbor's cell that meets an
 ingress port in reset is lost, and the lone-reset sequence in ``doc/integration.rst`` holds the
