@@ -1,5 +1,7 @@
-# command lines of the functional eco's equivalence runs; included from
-# scripts/eco_layout.mk
+# command lines of the equivalence of a layout netlist with its synthesized
+# netlist and RTL (make r13-equiv), and of the changed points of the
+# functional eco of release 1.1, which runs at commit 12858f1; included from
+# scripts/r13.mk and scripts/eco_layout.mk
 
 # the points whose function a patch changed, listed in $(1)/points.txt, with
 # the registers that it adds in $(1)/registers.txt
