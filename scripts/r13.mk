@@ -1,3 +1,5 @@
+include tools/eco.mk
+
 # release 1.3 is the patched copy through the flow of release 1.2, with the
 # port clock gates beside their registers, into a folder of its own. The copy
 # of release 1.2.1 (the patches of release 1.1 alone) builds the 1.2 layout
