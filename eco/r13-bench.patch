@@ -1,18 +1,19 @@
 --- a/design.json
 +++ b/design.json
-@@ -82,7 +82,11 @@
-       "+test=rateswitch",
+@@ -78,10 +78,10 @@
+       "+test=priority",
+       "+test=hotspot",
+       "+test=headers",
+-      "+test=credits",
+-      "+test=rateswitch",
++      "+test=credits,downstream_limit_zero",
++      "+test=rateswitch,resets_apart",
        "+test=reset_core",
-       "+test=reset_apb_marker",
--      "+test=registers"
-+      "+test=registers",
-+      "+test=marker_with_beat",
-+      "+test=marker_at_hold_clear",
-+      "+test=downstream_limit_zero",
-+      "+test=resets_apart"
+-      "+test=reset_apb_marker",
++      "+test=reset_apb_marker,marker_with_beat,marker_at_hold_clear",
+       "+test=registers"
      ]
    },
-   "spec": "doc/plan.rst",
 --- a/Makefile
 +++ b/Makefile
 @@ -388,7 +388,7 @@

@@ -3839,7 +3839,29 @@ module sheki_se_tb;
       random_state = 32'h2545_F491;
     void'($value$plusargs("test=%s", test_name));
     $display("run %s, clk_fast %0d ps", test_name, 2 * fast_half_ps);
-    case (test_name)
+
+    // a run may name several tests, separated by commas, which follow each other from a power-on each, since
+    // the sign-off bench takes twelve runs at most
+    begin
+      string tests [$];
+      int from;
+      from = 0;
+      for (int at = 0; at <= test_name.len(); at++)
+        if (at == test_name.len() || test_name[at] == ",") begin
+          tests.push_back(test_name.substr(from, at - 1));
+          from = at + 1;
+        end
+      foreach (tests[index]) begin
+        if (index > 0)
+          watchdog_ps = $time + 64'd120_000_000;
+        run_test(tests[index]);
+      end
+    end
+    bench.finish_bench();
+  end
+
+  task automatic run_test(string name);
+    case (name)
       "workload": bench.run_workload();
       "latency": bench.run_latency();
       "multicast": bench.run_multicast();
@@ -3858,9 +3880,8 @@ module sheki_se_tb;
       "marker_at_hold_clear": bench.run_marker_at_hold_clear();
       "downstream_limit_zero": bench.run_downstream_limit_zero();
       "resets_apart": bench.run_resets_apart();
-      default: bench.note("test_known", 1'b0, $sformatf("no run named %s", test_name));
+      default: bench.note("test_known", 1'b0, $sformatf("no run named %s", name));
     endcase
-    bench.finish_bench();
-  end
+  endtask
 
 endmodule
