@@ -53,3 +53,21 @@ sheki_se_r12,setup_slack_ns,0.049009
 sheki_se_r12,synth_cells,73941
 sheki_se_r12,timed_endpoints,92519
 sheki_se_r12,wire_length_um,541981
+sheki_se_r13,bench_cycles,8736
+sheki_se_r13,bench_egress_gbps,512
+sheki_se_r13,bench_latency_cycles,18
+sheki_se_r13,bench_window_end_ns,4728
+sheki_se_r13,bench_window_start_ns,2728
+sheki_se_r13,cell_area_um2,12070.4
+sheki_se_r13,core_area_um2,23416.2
+sheki_se_r13,die_area_um2,24768.1
+sheki_se_r13,excepted_endpoints,434
+sheki_se_r13,exceptions,14
+sheki_se_r13,hold_slack_ns,0.017297
+sheki_se_r13,max_delays_ns,1
+sheki_se_r13,period_ns,1
+sheki_se_r13,power_mw,99.3295
+sheki_se_r13,setup_slack_ns,0.044196
+sheki_se_r13,synth_cells,74227
+sheki_se_r13,timed_endpoints,92525
+sheki_se_r13,wire_length_um,536970
