@@ -235,10 +235,12 @@ r13-rate-switch-starts: r13-final r12-reference
 	done; \
 	exit $$failed
 
-# the load runs of start seed 1 on the 1.3 netlist, where drained powers up at
-# 1, must fail the drained-silence check and nothing else: with the check as
-# it stood at release 1.2, which opened a period at the release, and with a
-# stray credit in the first period after the judging start
+# the load runs of start seed 2 on the 1.3 netlist, where drained powers up at
+# 1 (at seed 1 it powers up at 0), must fail the drained-silence check and
+# nothing else: with the check as it stood at release 1.2, which opened a
+# period at the release, and with a stray credit in the first period after
+# the judging start
+R13_START_CASE_SEED = 2
 R13_START_CASE_DIR = $(R13_BUILD)/rate_switch_start_cases
 R13_START_CASE_BENCH = $(R13_START_CASE_DIR)/at_release/sheki_se_tb.sv
 R13_START_CASE_FILES = model/sheki_se_model_pkg.sv tb/sheki_se_tb.sv tb/rate_switch_top.sv \
@@ -261,13 +263,15 @@ r13-rate-switch-start-cases: r13-final
 	@mkdir -p $(dir $(R13_START_CASE_BENCH))
 	@cp $(ECO_SRC)/tb/sheki_se_tb.sv $(R13_START_CASE_BENCH)
 	@patch -s $(R13_START_CASE_BENCH) < tests/cases/drained_start_at_release.patch
-	@$(R13_MAKE) rate-switch-netlist $(R13_START_LOAD) RATE_SWITCH_DIR=$(R13_START_CASE_DIR)/at_release \
+	@$(R13_MAKE) rate-switch-netlist $(R13_START_LOAD) RATE_SWITCH_START_SEED=$(R13_START_CASE_SEED) \
+	  RATE_SWITCH_DIR=$(R13_START_CASE_DIR)/at_release \
 	  RATE_SWITCH_NETLIST_FILES="$(subst tb/sheki_se_tb.sv,$(abspath $(R13_START_CASE_BENCH)),$(R13_START_CASE_FILES))" \
 	  > $(R13_START_CASE_DIR)/at_release.log 2>&1 || true
 	@$(call start_case_expect,$(R13_START_CASE_DIR)/at_release,no_credit_while_drained,period from the release)
 	@mkdir -p $(R13_START_CASE_DIR)/first_period
 	@printf '`define RATE_SWITCH_DRAINED_CREDIT_FIRST\n' > $(R13_START_CASE_DIR)/first_period/define.sv
-	@$(R13_MAKE) rate-switch-netlist $(R13_START_LOAD) RATE_SWITCH_DIR=$(R13_START_CASE_DIR)/first_period \
+	@$(R13_MAKE) rate-switch-netlist $(R13_START_LOAD) RATE_SWITCH_START_SEED=$(R13_START_CASE_SEED) \
+	  RATE_SWITCH_DIR=$(R13_START_CASE_DIR)/first_period \
 	  RATE_SWITCH_NETLIST_FILES="$(abspath $(R13_START_CASE_DIR))/first_period/define.sv $(R13_START_CASE_FILES)" \
 	  > $(R13_START_CASE_DIR)/first_period.log 2>&1 || true
 	@$(call start_case_expect,$(R13_START_CASE_DIR)/first_period,no_credit_while_drained,credit in the first period)

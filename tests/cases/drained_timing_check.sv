@@ -12,6 +12,7 @@ module drained_timing_check #(
   input  logic        rate_select,
   input  logic        active_rate,
   input  logic [2:0]  next_phase,
+  input  logic        phase_loaded,
   input  logic [4:0]  downstream_limit,
   input  logic [7:0]  egress_credit,
   input  logic [7:0]  head_valid,

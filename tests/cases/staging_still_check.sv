@@ -5,6 +5,7 @@ module staging_still_check #(
   input  logic        clock,
   input  logic        reset_n,
   input  logic [2:0]  next_phase,
+  input  logic        phase_loaded,
   input  logic        hold,
   input  logic [4:0]  downstream_limit,
   input  logic [7:0]  egress_credit,
