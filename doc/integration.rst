@@ -289,10 +289,11 @@ power-on of the mux however briefly they overlap. An overlap clears the mux and 
 to full rate while its neighbors may run at reduced rate. An overlap too short to reach all three of
 the mux's reset synchronizers as a full pulse can clear some and miss others, which either returns
 the element to full rate or drops the running gate's enable at any point of its clock and gives
-clk_core a short phase. The chip's reset controller must therefore never let the two pins overlap except at
-power-on. Where a lone reset of one domain ends and a lone reset of the other begins, the rising edge
-of the first must reach the element's pin at least 1 ns before the falling edge of the second, over
-the skew of the two reset nets. One write to a reset register that does both breaks this rule.
+clk_core a short phase. The chip's reset controller must therefore never let the two pins overlap
+except at power-on. Where a lone reset of one domain ends and a lone reset of the other begins, the
+rising edge of the first must reach the element's pin at least 1 ns before the falling edge of the
+second, over the skew of the two reset nets. One write to a reset register that does both breaks
+this rule.
 
 A neighbor's cell that meets an ingress port in reset is lost, so the lone-reset sequence below
 holds the neighbors first.

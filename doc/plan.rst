@@ -178,7 +178,8 @@ comes round, the way the skew compensation circuits of the report Design of a Gi
 The fabric distributes that reference as the slot marker ``ingress_slot``. A marker on the pins in
 one cycle means that the cycle after the edge that captures it has phase 0. A marker loads the
 counter only while the element is drained or has not started since a core reset, because a phase
-jump with cells in flight would break both rotations. At any other time a marker at an edge where
+jump with cells in flight would break both rotations (Sheki-SE interface, section Slot marker, gives
+the cycle in which it is judged). At any other time a marker at an edge where
 t would not have become 0 anyway is ignored and counted as a slot error.
 
 After a core reset the element has not started. The first marker sets the phase and starts it. If

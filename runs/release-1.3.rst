@@ -1,0 +1,142 @@
+Release 1.3: marker, downstream limit and reset rules
+=====================================================
+
+Release 1.3 mends three faults of the RTL of release 1.2.1 and states the rule that the chip's reset
+controller must keep for the two reset pins. The RTL change is ``eco/r13-rtl.patch``, applied after
+the patches of release 1.1 in the patched copy under ``build/patched/src``, and the design is laid out
+again with the flow of release 1.2 into ``build/r13``. The 1.2 layout is built beside it from the copy
+of release 1.2.1 (``build/r121/src``, ``make r12-reference``) as the frozen start of the sign-off and
+the LEF that the 1.3 LEF must equal.
+
+Faults and mends
+----------------
+
+A marker that moved the phase of a drained element met a beat 0 captured with it (review row F1). A
+marker is judged in the cycle after the edge that captures it, against ``drained``, which describes
+the cycle before. A beat 0 captured at the same edge as the marker was therefore in the input
+register while the phase jumped, and its cell's write window took part of its banks from the old
+phase and part from the new. The new test ``marker_with_beat`` on the RTL of 1.2.1::
+
+   MISS marker_with_beat_copy_intact at 1480000 ps, cycle 1480: output 3 sent a cell that is not owed, header a24f100c4998b54b
+   CHECK marker_with_beat_slot_errors FAIL (58 checked, 8 failed)
+   CHECK marker_with_beat_copy_intact FAIL (171 checked, 15 failed)
+
+Every miss is at offset 0, one on each input. A marker of 1.3 loads only if no ``ingressN_valid`` was
+captured at its edge, and otherwise counts a slot error when it is out of phase.
+
+A marker that moved the phase at the edge at which hold cleared sent a copy on the wrong output (row
+F2). The candidate heads and the credit of the output that selects in the first cycle of the new
+phase were registered from the old phase. ``marker_at_hold_clear`` sweeps the marker from 12 cycles
+before to 12 after the write that clears hold, with every phase jump, and on 1.2.1 found a second
+failing offset one cycle later, a marker judged in the first cycle without hold while ``drained``
+still read 1, which loaded with a select of the old phase in flight::
+
+   marker 0 cycles from the write that clears hold: loaded in 7 of 7 trials, copy faults in 7
+   marker 1 cycles from the write that clears hold: loaded in 7 of 7 trials, copy faults in 7
+   CHECK marker_at_hold_clear_copies_intact FAIL (2821 checked, 502 failed)
+
+In 1.3 a marker loads only with hold set in the cycle in which it is judged, and no output selects
+in the first cycle of a new phase (``phase_loaded``, from the cell phase unit to the scheduler). On
+1.3 the same sweep gives::
+
+   marker 0 cycles from the write that clears hold: loaded in 7 of 7 trials, copy faults in 0
+   marker 1 cycles from the write that clears hold: loaded in 0 of 7 trials, copy faults in 0
+
+``DOWNSTREAM_LIMIT`` 0 let one copy leave (row F3). The registered egress pulse counted as a
+candidate credit ahead of the cap. ``downstream_limit_zero`` on 1.2.1::
+
+   MISS downstream_limit_zero_no_copy at 512000 ps, cycle 512: one pulse on egress0_credit in a cycle of phase 6 let 1 copies leave on output 0
+   CHECK downstream_limit_zero_no_copy FAIL (65 checked, 8 failed)
+
+In 1.3 the pulse counts only under a nonzero limit. The same term also stops a select right after
+the limit is lowered to 0 from a nonzero count, which the old term let through. That case is argued
+from the RTL and not tested, because the bench cannot see the edge at which a limit write takes
+effect.
+
+``make r13-bench-release`` runs the three tests on the 1.2.1 copy and passes only if each fails on
+exactly the checks of ``tests/cases/bench_1_2_1_*.expected``. On a copy with the 1.3 RTL, where all
+three pass, it fails as it must.
+
+Reset pins
+----------
+
+The clock mux takes its power-on reset from an OR of ``core_reset_n`` and ``apb_reset_n``, so a lone
+reset of one domain that ends as one of the other begins clears the mux if the two overlap (row F4).
+A bench run with the pins overlapping by 300, 600 and 900 ps at reduced rate returned the 1.2.1
+element to full rate in all six pairs (``STATUS 00000008``). An overlap shorter than a full pulse at
+the three reset synchronizers can clear some of them and not others, which no zero-delay run shows.
+
+A mux that samples each pin with its own two-flop synchronizer on clk_fast, and takes a power-on only
+from both pins seen low at three clk_fast edges in a row, was built and run. It kept the rate in the
+same six pairs, but was set aside for three reasons:
+
+- The mux's flops power up unknown and stay so until the filter has seen both pins low for three
+  edges, so for about five clk_fast cycles after power is applied clk_core can carry edges of both
+  sources (the simulation showed edges 537 ps apart).
+- Every power-on release reaches the first clk_core edge three clk_fast cycles later, which moves
+  the power-on figures of the integration notes.
+- With the later start, the existing ``credits`` run's random traffic took another course and one
+  coverage check failed: ``CHECK credit_violations_under_load FAIL (928 checked, 1 failed)``, input 0
+  sent no cell without a credit. Passing it would have meant changing an existing test.
+
+Release 1.3 keeps the OR. The integration notes (section Resets) require the two pins never to
+overlap outside power-on, with the rise of one at least 1 ns ahead of the fall of the other at the
+element's pins, and say what an overlap does. The constraints' comments now name the OR. The new
+bench run ``resets_apart`` runs lone resets 1 and 3 ns apart in both orders at reduced rate, and the
+rate is kept in every pair on 1.2.1 and on 1.3. The overlap runs and the trial mux are not in the
+tree, since the overlap is outside the rule.
+
+Layout
+------
+
+The first layout of the 1.3 RTL stopped at the clock tree stage::
+
+   Error: cts_port_gates.tcl, 73 cts: the registers of g_egress\[2\].u_port.u_gate.g_rvt.u_cell span 50.1 x 10.5 um, more than 50 um
+
+The data registers of egress ports 0 to 2 lay between the read crossbar and their pins, in boxes of
+50.1 to 53.5 by 10 to 12 um. Their paths had 100 ps or more of slack at placement, so the spread came
+from wire length, not timing. The rule of the stage bounded each side of the box by 50 um, which was
+meant to keep every register within 50 um of the gate at its middle. The stage now bounds that reach
+directly, half the width plus half the height of the box, at the same 50 um, and these ports reach
+32 um at most. The 1.2 layout rebuilt with the new rule byte for byte.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS="--release -j 8"`` ran on a clean clone of the release commit 9492fac,
+with the lock copied beside it, from 23:38 on 2026-12-22, in 56 minutes. All 27 steps passed. The
+sign-off of ``signoff/sheki_se_r13.toml`` with the release bars took 1,782 s (excerpt)::
+
+   PASS  design       14 of 14 items passed, 148 s
+   PASS  frozen       4 of 4 items passed, 178 s
+   PASS  bench        18 of 18 items passed, 586 s
+   PASS  gatesim      24 of 24 items passed, 1039 s
+   PASS  mutants      2 of 2 items passed, 1233 s
+   PASS  clocks       24 of 24 items passed, 1763 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS sheki_se_r13: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Setup slack is +44.2 ps at SS in full rate, on a register file read into an egress register (an
+estimate, since the bank views are), hold +17.3 ps at FF, and power 99.33 mW with 5.70 mW in the
+clock network. Every figure of the report equals that of the working run of ``runs/signoff.csv`` except
+the RTL simulation time. The sign-off bench holds twelve runs, its limit, so the new tests run within
+three of them: ``credits,downstream_limit_zero``, ``rateswitch,resets_apart`` and
+``reset_apb_marker,marker_with_beat,marker_at_hold_clear``. The first working sign-off listed them as
+four more runs and failed its design check on that alone. ``signoff/pending`` is empty.
+
+The project's own steps gave 27.1 ps of skew and 190.6 ps from the mux at SS, clock-tree power of
+7.072 and 5.850 mW against 9.348 and 7.367 mW for 1.1 (24.3% and 20.6% less), 15 clk_core chains of
+982 flops and one apb_clk chain of 62, all shifting through, and 18 control outputs known after
+reset. The 1.3 DEF, netlist and SPEF equal those of the working build byte for byte, and the 1.2
+layout, the frozen start, equals a build of commit 4877b8e in all three.
+
+CI passed with an empty home folder on a clean clone of commit 9492fac in 478 s (9 passed, 0 failed),
+the new tests on the RTL of 1.2.1 among its steps.
+
+Open after the release
+----------------------
+
+- The overlap of the two reset pins is a rule for the chip, not a property of the element.
+- The limit lowered to 0 at the edge before a select is argued, not tested.
+- The netlist simulations run at zero delay.
