@@ -137,6 +137,12 @@ the new tests on the RTL of 1.2.1 among its steps.
 Open after the release
 ----------------------
 
-- The overlap of the two reset pins is a rule for the chip, not a property of the element.
+- The overlap of the two reset pins is a rule for the chip, not a property of the element, and no run
+  overlaps them.
 - The limit lowered to 0 at the edge before a select is argued, not tested.
+- ``marker_with_beat`` and ``marker_at_hold_clear`` take a marker that counted no slot error as loaded,
+  and check the outcome, intact copies, rather than the missing select in the first cycle of a new
+  phase. The window of ``marker_at_hold_clear`` rests on a first trial that finds where the write
+  takes effect, and the test fails if the window misses that edge.
+- ``resets_apart`` cannot fail on any release so far; it checks the rule of the pins, not a fault.
 - The netlist simulations run at zero delay.
