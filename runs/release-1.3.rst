@@ -134,6 +134,24 @@ layout, the frozen start, equals a build of commit 4877b8e in all three.
 CI passed with an empty home folder on a clean clone of commit 9492fac in 478 s (9 passed, 0 failed),
 the new tests on the RTL of 1.2.1 among its steps.
 
+DRC draws
+---------
+
+The deck runs on 51 of the die's 252 windows of about 10 um a draw. The sixteen seeds that the draws of
+release 1.2 used (Release 1.2, section DRC draws) ran in full on the release clone's build, whose 1.3
+GDS is the release run's, with ``signoff run signoff/sheki_se_r13.toml --only drc --seed N -j 3``,
+four and then eight at a time, from 00:43 to 01:30 on 2026-12-23. Every draw passed, with 63,448 to
+66,216 markers in 13 to 17 rules that stock blocks break too (the release run: 63,311 in 16).
+``scripts/drc_window_cover.py`` placed their clips on the window grid::
+
+   $PYTHON_EXE scripts/drc_window_cover.py 178.47 138.78 <release run> <seeds 6 13 1 2 14 16 22 8 21 5 29 9 23 24 25 33>
+   ...
+   drawn: 235 of 252 windows
+   not drawn: 0,13 6,10 8,4 8,5 8,6 8,8 8,9 8,10 9,3 9,4 9,5 9,8 9,9 9,10 11,5 11,9 17,6
+
+Fourteen of the 17 windows not drawn lie over the banks, as on 1.2. The seeds drew other clips of the
+1.3 layout than of 1.2, so windows 0,13, 11,5 and 17,6, drawn on 1.2, were not drawn here.
+
 Open after the release
 ----------------------
 
@@ -146,3 +164,4 @@ Open after the release
   takes effect, and the test fails if the window misses that edge.
 - ``resets_apart`` cannot fail on any release so far; it checks the rule of the pins, not a fault.
 - The netlist simulations run at zero delay.
+- 17 of the 252 DRC windows of the 1.3 layout were not drawn, 14 of them over the banks.
