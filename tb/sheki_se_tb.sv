@@ -2584,6 +2584,21 @@ module sheki_se_tb;
       end
     endtask
 
+    // after a core reset whose start the neighbors did not watch: resynchronize every input, judge edges of the
+    // active source again and release the neighbors
+    task automatic rejoin_after_blind_start(int stage, string check);
+      wait_cycles(40);
+      await_start = 1'b0;
+      credit_blind = 1'b0;
+      finish_lone_reset(check, 1'b1);
+      wait_cycles(8);
+      edge_any_source = 1'b0;
+      last_edge = 0;
+      resume_after_lone_reset(stage, check);
+      sources_hold = 1'b0;
+      sinks_hold = 1'b0;
+    endtask
+
     task automatic resume_after_lone_reset(int stage, string check);
       set_control(stage, 1'b0, 1'b0);
       sources_hold = 1'b0;
@@ -2783,16 +2798,7 @@ module sheki_se_tb;
       $display("core reset %0d ps into a switch to %s: the element runs at %s rate", delay_ps,
                target ? "reduced" : "full", status[STATUS_RATE] ? "reduced" : "full");
       // the initial credits went by at an unknown rate, so the resynchronization of every input counts them again
-      wait_cycles(40);
-      await_start = 1'b0;
-      credit_blind = 1'b0;
-      finish_lone_reset("reset_during_switch", 1'b1);
-      wait_cycles(8);
-      edge_any_source = 1'b0;
-      last_edge = 0;
-      resume_after_lone_reset(0, "reset_during_switch");
-      sources_hold = 1'b0;
-      sinks_hold = 1'b0;
+      rejoin_after_blind_start(0, "reset_during_switch");
       start_mixed_traffic();
       wait_cycles(200);
       stop_traffic();
@@ -3744,16 +3750,7 @@ module sheki_se_tb;
       bench_rate = status[STATUS_RATE];
 
       // the initial credits went by unseen, so every input is resynchronized
-      wait_cycles(40);
-      await_start = 1'b0;
-      credit_blind = 1'b0;
-      finish_lone_reset("resets_apart_recovery", 1'b1);
-      wait_cycles(8);
-      edge_any_source = 1'b0;
-      last_edge = 0;
-      resume_after_lone_reset(2, "resets_apart_recovery");
-      sources_hold = 1'b0;
-      sinks_hold = 1'b0;
+      rejoin_after_blind_start(2, "resets_apart_recovery");
       // the neighbors ran at the wrong rate until STATUS was read, so the counters start again at the reduced rate
       if (!bench_rate) begin
         rate_switch(1'b1, "resets_apart_recovery");
