@@ -688,7 +688,7 @@ workload and 15% less with idle ports. The clock-tree power is that of every cel
 to the registers at TT and full rate on the extracted layout, with the clock switching at its full
 rate at the mux output and each gate's output at the duty of its enable in the RTL runs. ``make
 r13-clock-power`` measures the 1.3 layout and compares it with the figures of the 1.1 layout in
-``runs/clock-power-1.1.tsv``. In sign-off's own workload, ``clock_power_mw`` and ``power_mw`` must
+``tests/cases/clock_power_release_1_1.tsv``. In sign-off's own workload, ``clock_power_mw`` and ``power_mw`` must
 each come at least 1.0 mW below those of release 1.1.
 
 Clock domain crossings

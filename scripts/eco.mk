@@ -1,5 +1,5 @@
-# the committed RTL and scripts are those of release 1.0. Each later release is
-# a copy of the project under the build folder with patches of eco/ applied,
+# the committed RTL is that of release 1.0. Each later release is a copy of
+# the project under the build folder with patches of eco/ applied,
 # whose own make builds and tests it: release 1.1 was an eco on the 1.0 layout,
 # releases 1.2 and 1.3 are new layouts. This copy takes every patch and is
 # release 1.3; the copy of release 1.2.1 takes the patches of release 1.1

@@ -157,10 +157,10 @@ r13-bench-release: r121-src
 	exit $$failed
 
 # clock-tree power of the 1.3 layout against that of the 1.1 layout by the same
-# method, from the release run of 1.2.1; 1.3 must draw at least these shares less
-# in the two workloads, as 1.2 does
+# method, whose figures the case file keeps since the 1.1 layout is no longer
+# built; 1.3 must draw at least these shares less in the two workloads, as 1.2 does
 R13_POWER_CUTS = sustained:20 idle_ports:15
-R13_POWER_BASE = runs/clock-power-1.1.tsv
+R13_POWER_BASE = tests/cases/clock_power_release_1_1.tsv
 R13_POWER_NEW = $(BUILD)/clock_power/r13_final/summary.tsv
 
 # $(1): summary of the 1.1 layout, $(2): summary of the new layout
