@@ -408,8 +408,8 @@ needs the clock tree, routing or IR analysis is covered from the first full pass
      - None to the element. The integration notes (section Power-on) give the margin and require
        both resets of every element to be released within one clk_fast cycle.
      - None for unequal releases; every bench run releases both resets in one cycle. ``make
-       r13-power-on`` shows the first clk_core edge at the fifth clk_fast edge after the release and
-       the first sample at the seventh
+       r13-power-on`` (working build of commit 9492fac) shows the first clk_core edge at the fifth
+       clk_fast edge after the release and the first sample at the seventh
    * - F1
      - A drained element whose phase differs from the fabric's, under hold, with an out-of-phase
        marker on the pins in the cycle of beat 0 of a cell on any input. The marker was judged

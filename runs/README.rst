@@ -368,7 +368,7 @@ signoff`` also the sign-off deck's markers, of which only those in rules that st
      - 0 (router); sign-off deck: 63,386 markers in stock rules only
      - 12,095
    * - 1.3 attempt 1 (22:34)
-     - release 1.3 RTL of commit f26b63d in the working tree, flow of 1.2
+     - working tree with the release 1.3 RTL, committed later as f26b63d, and the flow of 1.2
      - clock tree stage, stopped: egress gates' registers over 50 um wide
      - not reached
      - not reached
@@ -378,7 +378,7 @@ signoff`` also the sign-off deck's markers, of which only those in rules that st
      - not reached
      - not reached
    * - 1.3 attempt 2 (22:39)
-     - as attempt 1, gate reach rule of commit 92afecc
+     - as attempt 1, with the gate reach rule committed later in 92afecc
      - final
      - +38.2 (flow)
      - 0
@@ -388,7 +388,8 @@ signoff`` also the sign-off deck's markers, of which only those in rules that st
      - 0 (router)
      - not recorded
    * - make signoff (working)
-     - the layout of attempt 2, working build of commit 98a6db5, ``--record``
+     - the layout of attempt 2, working build, started at commit 70b681e (d20d1fe and 98a6db5, which only add
+       a make include, landed during it), ``--record``
      - whole sign-off of ``signoff/sheki_se_r13.toml``, SIGNOFF FAIL on the design check alone (16 bench
        runs, 12 allowed); 23 of 27 steps
      - +44.2
@@ -441,9 +442,6 @@ Records of the runs that decided something:
   margin, and the release run of 1.2.1
 - ``release-1.3.rst``: the three RTL faults of 1.2.1 and their tests, the rule of the reset pins and the trial
   mux set aside, the gate reach rule of the clock tree stage, and the release run of 1.3
-
-``clock-power-1.1.tsv`` holds the clock-tree power of the 1.1 layout, which ``make r13-clock-power`` compares
-with, written by ``make clock-power`` on a build of commit 4877b8e.
 
 ``signoff.csv`` holds the main figures of the last whole run, written by the sign-off command itself
 (``make signoff SIGNOFF_FLAGS=--record``); its record check compares later runs with it.

@@ -21,7 +21,7 @@ phase and part from the new. The new test ``marker_with_beat`` on the RTL of 1.2
    CHECK marker_with_beat_slot_errors FAIL (58 checked, 8 failed)
    CHECK marker_with_beat_copy_intact FAIL (171 checked, 15 failed)
 
-Every miss is at offset 0, one on each input. A marker of 1.3 loads only if no ``ingressN_valid`` was
+Every miss is at offset 0, with one or two copy faults and one slot-error miss on each input. A marker of 1.3 loads only if no ``ingressN_valid`` was
 captured at its edge, and otherwise counts a slot error when it is out of phase.
 
 A marker that moved the phase at the edge at which hold cleared sent a copy on the wrong output (row
@@ -61,22 +61,23 @@ Reset pins
 ----------
 
 The clock mux takes its power-on reset from an OR of ``core_reset_n`` and ``apb_reset_n``, so a lone
-reset of one domain that ends as one of the other begins clears the mux if the two overlap (row F4).
-A bench run with the pins overlapping by 300, 600 and 900 ps at reduced rate returned the 1.2.1
-element to full rate in all six pairs (``STATUS 00000008``). An overlap shorter than a full pulse at
-the three reset synchronizers can clear some of them and not others, which no zero-delay run shows.
+reset of one domain that ends as one of the other begins clears the mux if the two overlap (row F4). A
+trial bench run with the pins overlapping by 300, 600 and 900 ps at reduced rate, whose test is not in
+the tree, returned the 1.2.1 element to full rate in all six pairs (``STATUS 00000008``). An overlap
+shorter than a full pulse at the three reset synchronizers can clear some of them and not others, which
+no zero-delay run shows.
 
 A mux that samples each pin with its own two-flop synchronizer on clk_fast, and takes a power-on only
-from both pins seen low at three clk_fast edges in a row, was built and run. It kept the rate in the
-same six pairs, but was set aside for three reasons:
+from both pins seen low at three clk_fast edges in a row, was built and run in trial copies that are
+not in the tree. It kept the rate in the same six pairs, but was set aside for three reasons:
 
-- The mux's flops power up unknown and stay so until the filter has seen both pins low for three
-  edges, so for about five clk_fast cycles after power is applied clk_core can carry edges of both
-  sources (the simulation showed edges 537 ps apart).
+- The mux's flops power up unknown and nothing clears them until the filter has seen both pins low
+  at three edges, so for the first clk_fast cycles after power is applied clk_core can carry edges of
+  both sources.
 - Every power-on release reaches the first clk_core edge three clk_fast cycles later, which moves
   the power-on figures of the integration notes.
-- With the later start, the existing ``credits`` run's random traffic took another course and one
-  coverage check failed: ``CHECK credit_violations_under_load FAIL (928 checked, 1 failed)``, input 0
+- With the later start, the existing ``credits`` run's random traffic took another course, and in the
+  trial run one coverage check failed: ``CHECK credit_violations_under_load FAIL (928 checked, 1 failed)``, input 0
   sent no cell without a credit. Passing it would have meant changing an existing test.
 
 Release 1.3 keeps the OR. The integration notes (section Resets) require the two pins never to
@@ -129,7 +130,9 @@ The project's own steps gave 27.1 ps of skew and 190.6 ps from the mux at SS, cl
 7.072 and 5.850 mW against 9.348 and 7.367 mW for 1.1 (24.3% and 20.6% less), 15 clk_core chains of
 982 flops and one apb_clk chain of 62, all shifting through, and 18 control outputs known after
 reset. The 1.3 DEF, netlist and SPEF equal those of the working build byte for byte, and the 1.2
-layout, the frozen start, equals a build of commit 4877b8e in all three.
+layout, the frozen start, equals a build of commit 4877b8e in all three. ``make r13-power-on`` on the
+working build at commit 9492fac, whose netlist is the release run's, printed the first clk_core edge at
+the fifth clk_fast edge after the release and the first sample at the seventh, as on 1.2.
 
 CI passed with an empty home folder on a clean clone of commit 9492fac in 478 s (9 passed, 0 failed),
 the new tests on the RTL of 1.2.1 among its steps.
