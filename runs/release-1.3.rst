@@ -137,6 +137,19 @@ the fifth clk_fast edge after the release and the first sample at the seventh, a
 CI passed with an empty home folder on a clean clone of commit 9492fac in 478 s (9 passed, 0 failed),
 the new tests on the RTL of 1.2.1 among its steps.
 
+After the release
+-----------------
+
+A reading of the change after the release run led to three commits that do not touch the layout. The
+recovery that ``resets_apart`` had copied from the lone-reset-during-switch test became one task of
+the testbench (ada59f6); the logs of ``reset_core`` and ``rateswitch,resets_apart`` stayed the same
+but for the line numbers of two compiler warnings. ``scripts/r12.mk``, which ``scripts/r13.mk``
+replaces, left the tree, and the 1.1 clock-power base moved to
+``tests/cases/clock_power_release_1_1.tsv``. On the working build, sign-off's design and bench checks,
+``make r13-bench-release``, ``make r13-clock-power`` (24.3% and 20.6% less) and its failing case were
+run again and gave the results above, and CI passed on a clean clone of commit 60d9d8e in 538 s (9
+passed). The whole release run was not repeated.
+
 DRC draws
 ---------
 
