@@ -142,7 +142,7 @@ After the release
 
 A reading of the change after the release run led to three commits that do not touch the layout. The
 recovery that ``resets_apart`` had copied from the lone-reset-during-switch test became one task of
-the testbench (ada59f6); the logs of ``reset_core`` and ``rateswitch,resets_apart`` stayed the same
+the testbench (33801eb); the logs of ``reset_core`` and ``rateswitch,resets_apart`` stayed the same
 but for the line numbers of two compiler warnings. ``scripts/r12.mk``, which ``scripts/r13.mk``
 replaces, left the tree, and the 1.1 clock-power base moved to
 ``tests/cases/clock_power_release_1_1.tsv``. On the working build, sign-off's design and bench checks,
