@@ -264,7 +264,7 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x5345_0002 (releases 1.1 and 1.2), 0x5345_0001 (release 1.0)
+     - 0x5345_0002 (releases 1.1 to 1.3), 0x5345_0001 (release 1.0)
      - fixed
    * - 0x004
      - ``CONTROL``

@@ -177,10 +177,11 @@ comes round, the way the skew compensation circuits of the report Design of a Gi
 
 The fabric distributes that reference as the slot marker ``ingress_slot``. A marker on the pins in
 one cycle means that the cycle after the edge that captures it has phase 0. A marker loads the
-counter only while the element is drained or has not started since a core reset, because a phase
-jump with cells in flight would break both rotations (Sheki-SE interface, section Slot marker, gives
-the cycle in which it is judged). At any other time a marker at an edge where
-t would not have become 0 anyway is ignored and counted as a slot error.
+counter only if the element has not started since a core reset, or if in the cycle in which the
+marker is judged ``drained`` is 1, hold is set and no ``ingressN_valid`` was captured at the
+marker's edge, because a phase jump with cells in flight would break both rotations (Sheki-SE
+interface, section Slot marker, gives that cycle). Any other marker is ignored, and one at an edge
+where t would not have become 0 anyway is counted as a slot error.
 
 After a core reset the element has not started. The first marker sets the phase and starts it. If
 no marker is captured before the 16th clk_core edge after the core reset synchronizer releases the
@@ -192,9 +193,9 @@ Staging and select phases
 -------------------------
 
 Port p stages the head of its descriptor FIFO in cycles of phase (8 - p) mod 8 (its first staging
-phase) and (12 - p) mod 8 (its second), never before the edge that writes the head's bank 0. A
-staging takes effect at the edge that ends the cycle, and a staged descriptor can be selected from
-the next cycle on. In a cycle of phase t the ports at their first and second staging phases are
+phase) and (12 - p) mod 8 (its second), never before the edge that writes the head's bank 0,
+except a discard whose bank 0 write a cut cancelled. A staging takes effect at the edge that ends
+the cycle, and a staged descriptor can be selected from the next cycle on. In a cycle of phase t the ports at their first and second staging phases are
 (8 - t) mod 8 and (12 - t) mod 8, so at most two descriptors are staged in any cycle.
 
 Output o selects in the cycle of phase (8 - o) mod 8, so exactly one output selects in each cycle.
@@ -306,9 +307,9 @@ count falls in the cycle after it, and the last copy sets the slot's bit in the 
 R + 1 and lowers ``held`` of the slot's input one edge later. The slot can be granted in the next
 cycle, so a slot freed in one cell cycle is allocatable in the next, and its new cell writes bank 0
 no earlier than edge R + 3. Writes and reads advance one bank per cycle, so a write never meets a
-read of the same address. A discarded cell is freed one edge after its staging edge, at S + 1 >= W +
-1, and its own remaining writes (edges W + 1 to W + 7) stay ahead of the next cell's writes to the
-slot for the same reason.
+read of the same address. A discarded cell is freed, and ``held`` of its input lowered, at S + 1,
+one edge after its staging edge. Where it wrote bank 0, S + 1 >= W + 1, and its own remaining writes
+(edges W + 1 to W + 7) stay ahead of the next cell's writes to the slot for the same reason.
 
 Downstream credits
 ------------------
@@ -445,7 +446,8 @@ carry undefined data. A cut cell whose descriptor has not been staged is discard
 returns. If its port has not yet been granted its next slot, the cut returns the cell's slot to the
 port as its prefetched slot, and the descriptor leaves the FIFO at the edge that ends the cut
 cycle. Otherwise the descriptor stays in the FIFO as a discarded one and is freed when it reaches
-the head at a staging phase. A cut is counted whatever other error the cell has.
+the head at a staging phase. A cut cancels a bank 0 write that has not begun, so such a discard
+does not wait for its port's bank 0 phase. A cut is counted whatever other error the cell has.
 
 A cell may start in the cycle after a cut, before the port has prefetched its next slot. Such a cell
 is accepted and owes its slot. The previous cell took the port's slot at least eight cycles before
