@@ -85,13 +85,14 @@ check-floorplan-case:
 	  if [ $$missing -ne 0 ]; then exit 1; fi; \
 	  echo "floorplan case: failed as expected on $$(wc -l < $(FLOORPLAN_CASE).expected) rules"
 
-# static drop with a coarser feed than the pins allow, a bump on each rail every
-# IR_COARSE_PITCH um; an estimate for the chip, outside sign-off's verdict
+# static drop of the 1.3 layout with a coarser feed than the pins allow, a bump
+# on each rail every IR_COARSE_PITCH um; an estimate for the chip, outside
+# sign-off's verdict
 IR_COARSE_PITCH ?= 50
 IR_COARSE_DIR = $(BUILD)/ir_coarse
 
 .PHONY: ir-coarse
-ir-coarse: views
+ir-coarse: views eco-src r13-final
 	@mkdir -p $(IR_COARSE_DIR)
-	python3 scripts/coarse_feed.py signoff/sheki_se.toml $(IR_COARSE_PITCH) $(IR_COARSE_DIR)/sheki_se_coarse_feed.toml
+	python3 scripts/coarse_feed.py signoff/sheki_se_r13.toml $(IR_COARSE_PITCH) $(IR_COARSE_DIR)/sheki_se_coarse_feed.toml
 	$(SIGNOFF) run $(IR_COARSE_DIR)/sheki_se_coarse_feed.toml --only ir --out $(IR_COARSE_DIR)/signoff
