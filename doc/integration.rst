@@ -458,10 +458,11 @@ these pins, so the chip must budget that drop on top of the block's 2%. The drop
 reported with this feed is in the table of targets and results of the Sheki-SE README.
 
 A coarser feed costs the block its margin. With one point per rail every 50 um, as a bump array
-would give, the drop at the middle of the bank array is 3.5% on each rail (an estimate from
-``make ir-coarse``, run record Static IR drop with a coarse feed). M9 straps of 4.0 um every 10.8 um
-per rail bring that feed to 1.7% and 1.8%, at no cost in signal tracks, since the block routes no
-signal above M7. A chip that cannot join the pins along their length should ask for that grid.
+would give, the drop at the middle of the bank array of the 1.3 layout is 3.4% on each rail (an
+estimate from ``make ir-coarse``, run record Static IR drop with a coarse feed). On an earlier
+layout with the same grid, M9 straps of 4.0 um every 10.8 um per rail brought that feed to 1.7% and
+1.8%, at no cost in signal tracks, since the block routes no signal above M7. A chip that cannot
+join the pins along their length should ask for that grid.
 
 Register files
 ==============

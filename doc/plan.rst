@@ -154,8 +154,8 @@ A discarded cell is written to its slot like any other, so that the write crossb
 schedule. Its slot is freed one edge after its staging edge (section Reference counts and slot
 reuse), its credit returns, and a header error is counted. A discarded head is freed at its port's
 staging phase whatever the state of the queues and the reservation, and it never sets a waiting
-flag, so it never draws the token to its port. The mode and stage in force at the header check decide the checks and the
-route of a cell.
+flag, so it never draws the token to its port. The mode and stage in force at the header check
+decide the checks and the route of a cell.
 
 Cell cycle
 ==========
@@ -193,10 +193,11 @@ Staging and select phases
 -------------------------
 
 Port p stages the head of its descriptor FIFO in cycles of phase (8 - p) mod 8 (its first staging
-phase) and (12 - p) mod 8 (its second), never before the edge that writes the head's bank 0,
-except a discard whose bank 0 write a cut cancelled. A staging takes effect at the edge that ends
-the cycle, and a staged descriptor can be selected from the next cycle on. In a cycle of phase t the ports at their first and second staging phases are
-(8 - t) mod 8 and (12 - t) mod 8, so at most two descriptors are staged in any cycle.
+phase) and (12 - p) mod 8 (its second), never before the edge that writes the head's bank 0, except
+a discard whose bank 0 write a cut cancelled. A staging takes effect at the edge that ends the
+cycle, and a staged descriptor can be selected from the next cycle on. In a cycle of phase t the
+ports at their first and second staging phases are (8 - t) mod 8 and (12 - t) mod 8, so at most two
+descriptors are staged in any cycle.
 
 Output o selects in the cycle of phase (8 - o) mod 8, so exactly one output selects in each cycle.
 The select drives the read address of bank 0 combinationally, and beats 1 to 7 use the registered
@@ -630,15 +631,15 @@ is shared with other registers:
 
 - The gate stands at the mean position of the registers that it gates and drives only them, through
   a tree of its own. No ungated sink and no register of another port hangs below it.
-- One gate serves a port whose gated registers all lie within 50 um of it, counted as half the
-  width plus half the height of their box, which is the reach of a square of 50 um. In the layout
-  of release 1.3 every port fits: the ingress ports' 512 gated registers span 26 to 39 um by 17 to
-  23 um, and the egress ports' 64 span 7 to 54 um by 8 to 14 um, a reach of 32 um at most. The
-  clock tree stage stops on a port that does not fit and never clones a gate by itself. Such a port would be split by function, its input
-  register on one gate and its alignment buffer on a second ``se_clock_gate`` with the same enable and
-  test enable, as an RTL patch in ``eco/`` with its own equivalence run, so that synthesis, scan and
-  equivalence see two gates like any other. The port then has two gates, and the count rises above
-  16.
+- One gate serves a port whose gated registers all lie within 50 um of it, counted as half the width
+  plus half the height of their box, which is the reach of a square of 50 um. In the layout of
+  release 1.3 every port fits: the ingress ports' 512 gated registers span 26 to 39 um by 17 to 23
+  um, and the egress ports' 64 span 7 to 54 um by 8 to 14 um, a reach of 32 um at most. The clock
+  tree stage stops on a port that does not fit and never clones a gate by itself. Such a port would
+  be split by function, its input register on one gate and its alignment buffer on a second
+  ``se_clock_gate`` with the same enable and test enable, as an RTL patch in ``eco/`` with its own
+  equivalence run, so that synthesis, scan and equivalence see two gates like any other. The port
+  then has two gates, and the count rises above 16.
 - The tree below each gate is built first. The gate then joins the one tree from the mux output as a
   sink whose latency is the gate's own delay and that of its tree, so its branch ends where the clock
   comes that much ahead of the ungated registers around it. A gated branch whose registers come 7 ps
@@ -690,8 +691,8 @@ workload and 15% less with idle ports. The clock-tree power is that of every cel
 to the registers at TT and full rate on the extracted layout, with the clock switching at its full
 rate at the mux output and each gate's output at the duty of its enable in the RTL runs. ``make
 r13-clock-power`` measures the 1.3 layout and compares it with the figures of the 1.1 layout in
-``tests/cases/clock_power_release_1_1.tsv``. In sign-off's own workload, ``clock_power_mw`` and ``power_mw`` must
-each come at least 1.0 mW below those of release 1.1.
+``tests/cases/clock_power_release_1_1.tsv``. In sign-off's own workload, ``clock_power_mw`` and
+``power_mw`` must each come at least 1.0 mW below those of release 1.1.
 
 Clock domain crossings
 ----------------------

@@ -49,6 +49,19 @@ from the power grid on), since M8 and M9 carry power only and the signal layers 
      - 1.69%
      - 1.85%
 
+Release 1.3
+-----------
+
+``make ir-coarse`` now takes the 1.3 sign-off configuration. It ran on the working build at commit
+58b12cb, whose 1.3 DEF, netlist and SPEF equal those of the release run of commit 9492fac byte for
+byte, and gave nearly the figures of commit 1f3e2ee, since the grid and the banks' 3 mW are the same::
+
+   FAIL  ir           0 of 2 items passed, 546 s
+           fail drop/VDD: 3.4369 % (at most 2), 24.1 mV at u_cell_buffer.g_bank[1].u_sram.u_macro (84.116, 92.544)
+           fail drop/VSS: 3.4494 % (at most 2), 24.1 mV at u_cell_buffer.g_bank[5].u_sram.u_macro (84.116, 46.8)
+
+The M9 variants were not run on the 1.3 layout.
+
 Cause and what it costs
 -----------------------
 

@@ -101,6 +101,10 @@ meant to keep every register within 50 um of the gate at its middle. The stage n
 directly, half the width plus half the height of the box, at the same 50 um, and these ports reach
 32 um at most. The 1.2 layout rebuilt with the new rule byte for byte.
 
+The pictures ``doc/sheki_se_routed.png`` (``make r13-final``) and ``doc/sheki_se_routed_m6_m7.png``,
+the wires on M6 and M7 (``make r13-wires-picture``), were drawn in the build of the release clone of
+commit 9492fac after its release run.
+
 Release run
 -----------
 
@@ -140,15 +144,17 @@ the new tests on the RTL of 1.2.1 among its steps.
 After the release
 -----------------
 
-A reading of the change after the release run led to three commits that do not touch the layout. The
+A reading of the change after the release run led to two commits that do not touch the layout. The
 recovery that ``resets_apart`` had copied from the lone-reset-during-switch test became one task of
 the testbench (33801eb); the logs of ``reset_core`` and ``rateswitch,resets_apart`` stayed the same
 but for the line numbers of two compiler warnings. ``scripts/r12.mk``, which ``scripts/r13.mk``
 replaces, left the tree, and the 1.1 clock-power base moved to
-``tests/cases/clock_power_release_1_1.tsv``. On the working build, sign-off's design and bench checks,
-``make r13-bench-release``, ``make r13-clock-power`` (24.3% and 20.6% less) and its failing case were
-run again and gave the results above, and CI passed on a clean clone of commit 60d9d8e in 538 s (9
-passed). The whole release run was not repeated.
+``tests/cases/clock_power_release_1_1.tsv`` (bb352b0). Later commits corrected these records. On the
+working build, sign-off's design and bench checks, ``make r13-bench-release``, ``make
+r13-clock-power`` (24.3% and 20.6% less) and its failing case were run again and gave the results
+above, and CI passed on a clean clone of commit 60d9d8e in 538 s (9 passed). The whole release run
+was not repeated. Commit ded4025 later changed the wording of the specification and interface
+alone, and CI passed on a clean clone of it in 470 s (9 passed).
 
 DRC draws
 ---------
@@ -164,6 +170,11 @@ four and then eight at a time, from 00:43 to 01:30 on 2026-12-23. Every draw pas
    ...
    drawn: 235 of 252 windows
    not drawn: 0,13 6,10 8,4 8,5 8,6 8,8 8,9 8,10 9,3 9,4 9,5 9,8 9,9 9,10 11,5 11,9 17,6
+
+Their logs were later deleted with a scratch folder, so the same sixteen draws ran again on the
+release clone's build from 03:26 to 04:15 on 2026-12-23, five at a time with three jobs each. Every
+draw passed again, with 63,448 to 66,216 markers in 13 to 17 stock rules, and they drew the same 235
+windows.
 
 Fourteen of the 17 windows not drawn lie over the banks, as on 1.2. The seeds drew other clips of the
 1.3 layout than of 1.2, so windows 0,13, 11,5 and 17,6, drawn on 1.2, were not drawn here.
