@@ -252,7 +252,7 @@ for log in $(1)/netlist_*_random_*.log; do \
   failed=$$(sed -En 's/^(RATE )?CHECK ([A-Za-z0-9_]+) FAIL .*/\2/p' $$log | sort | tr '\n' ' '); \
   misses=$$(sed -n 's/^CHECK no_credit_while_drained FAIL (\(.*\))$$/\1/p' $$log); \
   if ! grep -q "^BENCH FAIL" $$log || ! grep -q "^RATE SWITCH PASS" $$log || [ "$$failed" != "$(2) " ]; then \
-    echo "$(3) $$(basename $$log .log): checks [$$failed] failed, expected [$(2)] ($$log)"; exit 1; \
+    echo "$(3) $$(basename $$log .log): checks [$$failed] failed, expected [$(2)], drained at power-up $$(sed -n 's/^POWER-UP drained //p' $$log) ($$log)"; exit 1; \
   fi; \
   echo "$(3) $$(basename $$log .log): failed as expected on $(2) ($$misses), drained at power-up $$(sed -n 's/^POWER-UP drained //p' $$log)"; \
 done
