@@ -56,6 +56,8 @@ start signoff_ci make signoff-ci CI_JOBS=$function_jobs
 start signoff_ci_r13 make signoff-ci-r13 CI_JOBS=$function_jobs
 start floorplan_case make check-floorplan-case
 start bench_release make r13-bench-release R13_RELEASE_THREADS=1
+# the slot allocator with one free slot at the pins, on both RTLs, with its mutant and planted faults (seconds)
+start lone_free_slot make lone-free-slot lone-free-slot-case eco-lone-free-slot NUM_CORES=1
 start place make r13-ci-place NUM_CORES=$layout_threads
 
 # on the global placement of the newest release's design

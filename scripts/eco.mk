@@ -17,7 +17,7 @@ ECO_LEFT_OUT = build .git doc runs README.rst
 ECO_COPIED = $(shell find . $(foreach name,$(ECO_LEFT_OUT),-path ./$(name) -prune -o) -type f -print | LC_ALL=C sort)
 
 .PHONY: eco-src eco-synth eco-bench eco-rate-switch eco-rate-switch-case eco-rate-switch-release \
-  eco-mutant-cases eco-grant-bound
+  eco-mutant-cases eco-grant-bound eco-lone-free-slot
 
 # the copy is made apart and then synchronized by content, so that a file whose content stays the
 # same is never rewritten under a run that reads it. $(1): folder of the copy, $(2): patches
@@ -68,6 +68,10 @@ eco-rate-switch-release: eco-src
 # the mutant cases and the grant bound on the patched RTL
 eco-mutant-cases: eco-src
 	@$(ECO_MAKE) mutant-cases
+
+# the lone free slot at the pins, on the patched RTL and on its copy with the case's mutant
+eco-lone-free-slot: eco-src
+	@$(ECO_MAKE) lone-free-slot lone-free-slot-case
 
 eco-grant-bound: eco-src
 	@$(ECO_MAKE) grant-bound

@@ -16,7 +16,8 @@ MUTANT_FORMAL_TIMEOUT = 900
 # a credit term that the limits of 0 to 16 hide
 MUTANT_SEND_CASE = upstream_top_bit
 
-.PHONY: mutant-cases mutant-bench-cases mutant-counters mutant-counter-cases mutant-send owed-slot grant-bound
+.PHONY: mutant-cases mutant-bench-cases mutant-counters mutant-counter-cases mutant-send owed-slot grant-bound \
+  lone-free-slot lone-free-slot-case
 
 mutant-cases: mutant-bench-cases mutant-counters mutant-counter-cases mutant-send
 
@@ -122,3 +123,54 @@ grant-bound:
 	  echo "grant bound: $$task $$verdict"; \
 	  [ "$$verdict" = "$$want" ] || { echo "grant bound: $$task should give $$want"; exit 1; }; \
 	done
+
+# the slot allocator with one free slot, seen at the pins: a bench of its own (tests/cases/lone_free_slot_tb.sv)
+# on the RTL; on a copy with the case's mutant, which must fail on exactly the checks that its .expected lists;
+# and with each fault of tests/cases/lone_free_slot_plants.tsv planted in the bench, which must fail at least
+# on the checks listed there
+LONE_SLOT_DIR = $(BUILD)/lone_free_slot
+LONE_SLOT_CASE = lone_slot_zero
+LONE_SLOT_FILES = tests/cases/lone_free_slot_tb.sv rtl/se_pkg.sv $(filter-out rtl/se_pkg.sv,$(RTL_FILES)) \
+  macros/fakeregfile_128x64.sv
+
+lone-free-slot lone-free-slot-case: BENCH_TOP = lone_free_slot_tb
+lone-free-slot lone-free-slot-case: BENCH_DIR = $(LONE_SLOT_DIR)
+
+lone-free-slot:
+	@mkdir -p $(LONE_SLOT_DIR)
+	@printf '%s\n' $(LONE_SLOT_FILES) > $(LONE_SLOT_DIR)/files.f
+	@$(call run_bench,$(LONE_SLOT_DIR)/files.f,lone_free_slot,$(LONE_SLOT_DIR)/rtl.log); \
+	  grep -E '^(MISS|CHECK|LONE FREE SLOT|lone free slot)' $(LONE_SLOT_DIR)/rtl.log | head -24; \
+	  grep -q '^LONE FREE SLOT PASS' $(LONE_SLOT_DIR)/rtl.log
+
+lone-free-slot-case:
+	@mkdir -p $(LONE_SLOT_DIR)
+	@printf '%s\n' $(LONE_SLOT_FILES) > $(LONE_SLOT_DIR)/files.f
+	@$(call mutant_copy,$(LONE_SLOT_CASE))
+	@printf '%s\n' $(patsubst rtl/%,$(MUTANT_DIR)/$(LONE_SLOT_CASE)/rtl/%,$(LONE_SLOT_FILES)) \
+	  > $(MUTANT_DIR)/$(LONE_SLOT_CASE)/lone_free_slot.f
+	@log=$(MUTANT_DIR)/$(LONE_SLOT_CASE)/lone_free_slot.log; \
+	  $(call run_bench,$(MUTANT_DIR)/$(LONE_SLOT_CASE)/lone_free_slot.f,lone_free_slot,$$log); \
+	  seen=$$(sed -n 's/^CHECK \([^ ]*\) FAIL.*/\1/p' $$log | sort | tr '\n' ' '); \
+	  want=$$(sort $(MUTANT_CASE_DIR)/mutant_$(LONE_SLOT_CASE).expected | tr '\n' ' '); \
+	  grep -E '^MISS' $$log | head -4; \
+	  if grep -q '^LONE FREE SLOT FAIL' $$log && [ "$$seen" = "$$want" ]; then \
+	    echo "mutant $(LONE_SLOT_CASE): lone free slot failed as expected on [$$seen]"; \
+	  else \
+	    echo "mutant $(LONE_SLOT_CASE): lone free slot failed [$$seen], expected [$$want] ($$log)"; exit 1; \
+	  fi
+	@status=0; \
+	while read -r plant checks; do \
+	  case "$$plant" in ''|'#'*) continue;; esac; \
+	  log=$(LONE_SLOT_DIR)/plant_$$plant.log; \
+	  $(call run_bench,$(LONE_SLOT_DIR)/files.f,lone_free_slot +plant=$$plant,$$log); \
+	  seen=$$(sed -n 's/^CHECK \([^ ]*\) FAIL.*/\1/p' $$log | sort | tr '\n' ' '); \
+	  missing=""; \
+	  for check in $$checks; do grep -q "^CHECK $$check FAIL" $$log || missing="$$missing $$check"; done; \
+	  if grep -q "^planted fault: $$plant" $$log && grep -q '^LONE FREE SLOT FAIL' $$log && [ -z "$$missing" ]; then \
+	    echo "plant $$plant: lone free slot failed as expected on [$$seen]"; \
+	  else \
+	    echo "plant $$plant: lone free slot missed$$missing, failed [$$seen] ($$log)"; status=1; \
+	  fi; \
+	done < tests/cases/lone_free_slot_plants.tsv; \
+	exit $$status

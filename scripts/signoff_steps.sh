@@ -58,6 +58,7 @@ step staging_still make eco-staging-still
 step mutant_drained make eco-mutant-drained
 step mutant_cases make eco-mutant-cases
 step grant_bound make eco-grant-bound
+step lone_free_slot make eco-lone-free-slot
 
 echo "signoff steps took $SECONDS s"
 if [ -n "$failures" ]; then
