@@ -8,10 +8,11 @@ review of the settled rules gave rows S1 to S6. A reading of the first full pass
 floorplan and clock scripts, run records and the routed picture) gave rows C1 to C9. The change of
 release 1.1 to ``drained`` was reviewed before its RTL was written, against the requirements, the
 specification and the proposed change alone, and gave rows E1 to E8. The change of release 1.2, the
-port clock gates beside their registers, was reviewed in the same way before its scripts changed, and
-gave rows G1 to G10; its runs are recorded in ``runs/release-1.2.rst``. Row T1 is the testbench fault
-that the release run of 1.2 found, and row T2 the power-on margin worked out for release 1.2.1
-(``runs/release-1.2.1.rst``). Rows F1 to F4 are faults of the RTL of release 1.2.1 and the rule of
+port clock gates beside their registers, was reviewed in the same way before its scripts changed,
+and gave rows G1 to G10; its runs are recorded in ``runs/release-1.2.rst``. Row T1 is the testbench
+fault that the release run of 1.2 found, row T2 the power-on margin worked out for release 1.2.1
+(``runs/release-1.2.1.rst``), and row T3 a case that no bench run reached
+(``runs/lone-free-slot.rst``). Rows F1 to F4 are faults of the RTL of release 1.2.1 and the rule of
 its reset pins, which release 1.3 mends (``runs/release-1.3.rst``). Tests are bench runs, named by
 their ``+test`` argument, and rate-switch runs, named by their ``+direct`` argument. A row whose run
 needs the clock tree, routing or IR analysis is covered from the first full pass of the flow.
@@ -410,6 +411,18 @@ needs the clock tree, routing or IR analysis is covered from the first full pass
      - None for unequal releases; every bench run releases both resets in one cycle. ``make
        r13-power-on`` (working build of commit 9492fac) shows the first clk_core edge at the fifth
        clk_fast edge after the release and the first sample at the seventh
+   * - T3
+     - Every slot holds a cell, one copy leaves and frees slot 0, the only free slot, and its input
+       asks for it. A slot manager whose free-slot flag compares the free map with 1 instead of 0
+       grants nothing, so the input never returns its credit while no other slot is freed. No bench
+       run fills the buffer and then frees slot 0 alone, so the fault passed every test of CI.
+     - medium
+     - None to the element; the RTL grants the slot. A bench of its own at the pins fills all 128
+       slots and frees each alone once. The flag's other wrong value, one slot read as free with
+       none free, needs a port that asks with no slot free, which the claim bound rules out (Sheki-SE
+       specification, section Slots and credits); that is argued.
+     - ``make lone-free-slot`` and ``eco-lone-free-slot`` (128 of 128 granted, slowest credit 11
+       cycles), ``make lone-free-slot-case`` (the fault fails it), ``runs/lone-free-slot.rst``
    * - F1
      - A drained element whose phase differs from the fabric's, under hold, with an out-of-phase
        marker on the pins in the cycle of beat 0 of a cell on any input. The marker was judged
