@@ -159,11 +159,12 @@ lone-free-slot-case:
 	  else \
 	    echo "mutant $(LONE_SLOT_CASE): lone free slot failed [$$seen], expected [$$want] ($$log)"; exit 1; \
 	  fi
-	@status=0; \
+	@status=0; runs=0; \
 	while read -r plant checks; do \
 	  case "$$plant" in ''|'#'*) continue;; esac; \
+	  runs=$$((runs + 1)); \
 	  log=$(LONE_SLOT_DIR)/plant_$$plant.log; \
-	  $(call run_bench,$(LONE_SLOT_DIR)/files.f,lone_free_slot +plant=$$plant,$$log); \
+	  $(call run_bench,$(LONE_SLOT_DIR)/files.f,lone_free_slot +plant=$$plant,$$log) < /dev/null; \
 	  seen=$$(sed -n 's/^CHECK \([^ ]*\) FAIL.*/\1/p' $$log | sort | tr '\n' ' '); \
 	  missing=""; \
 	  for check in $$checks; do grep -q "^CHECK $$check FAIL" $$log || missing="$$missing $$check"; done; \
@@ -173,4 +174,5 @@ lone-free-slot-case:
 	    echo "plant $$plant: lone free slot missed$$missing, failed [$$seen] ($$log)"; status=1; \
 	  fi; \
 	done < tests/cases/lone_free_slot_plants.tsv; \
+	[ $$runs -gt 0 ] || { echo "plant: no case in tests/cases/lone_free_slot_plants.tsv"; status=1; }; \
 	exit $$status
