@@ -414,8 +414,8 @@ needs the clock tree, routing or IR analysis is covered from the first full pass
    * - T3
      - Every slot holds a cell, one copy leaves and frees slot 0, the only free slot, and its input
        asks for it. A slot manager whose free-slot flag compares the free map with 1 instead of 0
-       grants nothing, so the input never returns its credit while no other slot is freed. No bench
-       run fills the buffer and then frees slot 0 alone, so the fault passed every test of CI.
+       grants nothing, so the input never returns its credit while no other slot is freed. No run
+       of the testbench fills the buffer and then frees slot 0 alone.
      - medium
      - None to the element; the RTL grants the slot. A bench of its own at the pins fills all 128
        slots and frees each alone once. The flag's other wrong value, one slot read as free with

@@ -442,8 +442,8 @@ Records of the runs that decided something:
   margin, and the release run of 1.2.1
 - ``release-1.3.rst``: the three RTL faults of 1.2.1 and their tests, the rule of the reset pins and the trial
   mux set aside, the gate reach rule of the clock tree stage, and the release run of 1.3
-- ``lone-free-slot.rst``: a fault of the free-slot flag that no CI test saw, and the bench at the pins that frees
-  one slot at a time
+- ``lone-free-slot.rst``: the slot allocator with one free slot, the bench at the pins that frees one slot at a
+  time, and the fault of the free-slot flag that it fails on
 
 ``signoff.csv`` holds the main figures of the last whole run, written by the sign-off command itself
 (``make signoff SIGNOFF_FLAGS=--record``); its record check compares later runs with it.

@@ -1,10 +1,11 @@
 Lone free slot: the allocator with a single free slot, at the pins
 ===================================================================
 
-A one-line fault of the slot manager passed every test that CI ran at commit c6dedc6: the flag that
-tells the allocator a slot is free compared the free map with 1 instead of 0
-(``tests/cases/mutant_lone_slot_zero.patch``). The RTL is unchanged; this record is about the test
-that was missing.
+The bench of this record checks the slot allocator with a single free slot, seen at the pins. The
+fault that it answers is a free-slot flag that compares the free map with 1 instead of 0
+(``tests/cases/mutant_lone_slot_zero.patch``). No run of the testbench fills the buffer and then
+frees slot 0 while it is the only free slot, so none of them fails on that fault; the testbench is
+locked, so the test is a bench of its own. The RTL grants the slot.
 
 What the fault changes
 ----------------------
@@ -23,10 +24,6 @@ RTL for two values of the map:
   never made. No output can show this half. It is argued from the claim bound and not proved for
   the RTL. The bench below passes through a full buffer 129 times, after the fill and after each
   refill, and on the fault no copy came out wrong.
-
-No bench run saw the first half, because none fills the buffer and then frees slot 0 while it is the
-only free slot: a full buffer needs every input at 16 cells, and slot 0 is taken first after a reset
-and rarely returns last. The testbench itself is locked, so the test is a bench of its own.
 
 The test
 --------
