@@ -130,22 +130,22 @@ grant-bound:
 # on the checks listed there
 LONE_SLOT_DIR = $(BUILD)/lone_free_slot
 LONE_SLOT_CASE = lone_slot_zero
-LONE_SLOT_FILES = tests/cases/lone_free_slot_tb.sv rtl/se_pkg.sv $(filter-out rtl/se_pkg.sv,$(RTL_FILES)) \
-  macros/fakeregfile_128x64.sv
+LONE_SLOT_FILES = +incdir+tb model/sheki_se_model_pkg.sv tests/cases/lone_free_slot_tb.sv rtl/se_pkg.sv \
+  $(filter-out rtl/se_pkg.sv,$(RTL_FILES)) macros/fakeregfile_128x64.sv
 
 lone-free-slot lone-free-slot-case: BENCH_TOP = lone_free_slot_tb
 lone-free-slot lone-free-slot-case: BENCH_DIR = $(LONE_SLOT_DIR)
 
-lone-free-slot:
+$(LONE_SLOT_DIR)/files.f: FORCE
 	@mkdir -p $(LONE_SLOT_DIR)
-	@printf '%s\n' $(LONE_SLOT_FILES) > $(LONE_SLOT_DIR)/files.f
+	@printf '%s\n' $(LONE_SLOT_FILES) > $@
+
+lone-free-slot: $(LONE_SLOT_DIR)/files.f
 	@$(call run_bench,$(LONE_SLOT_DIR)/files.f,lone_free_slot,$(LONE_SLOT_DIR)/rtl.log); \
 	  grep -E '^(MISS|CHECK|LONE FREE SLOT|lone free slot)' $(LONE_SLOT_DIR)/rtl.log | head -24; \
 	  grep -q '^LONE FREE SLOT PASS' $(LONE_SLOT_DIR)/rtl.log
 
-lone-free-slot-case:
-	@mkdir -p $(LONE_SLOT_DIR)
-	@printf '%s\n' $(LONE_SLOT_FILES) > $(LONE_SLOT_DIR)/files.f
+lone-free-slot-case: $(LONE_SLOT_DIR)/files.f
 	@$(call mutant_copy,$(LONE_SLOT_CASE))
 	@printf '%s\n' $(patsubst rtl/%,$(MUTANT_DIR)/$(LONE_SLOT_CASE)/rtl/%,$(LONE_SLOT_FILES)) \
 	  > $(MUTANT_DIR)/$(LONE_SLOT_CASE)/lone_free_slot.f

@@ -21,103 +21,32 @@ module lone_free_slot_tb;
   localparam int CREDIT_WAIT = 32;
   localparam longint WATCHDOG_PS = 64'd100_000_000;
 
-  logic clk_fast = 1'b0;
-  logic clk_slow = 1'b0;
-  logic apb_clk = 1'b0;
-  logic scan_clk = 1'b0;
-  // the resets fall after time 0, so that their asynchronous assertion is an event
-  logic core_reset_n = 1'b1;
-  logic apb_reset_n = 1'b1;
-  logic [63:0] ingress_data [8];
-  logic [7:0] ingress_valid = 8'h00;
-  logic ingress_slot = 1'b0;
-  wire [7:0] ingress_credit;
-  wire [63:0] egress_data [8];
-  wire [7:0] egress_valid;
-  logic [7:0] egress_credit = 8'h00;
-  logic [11:0] apb_paddr = 12'h000;
-  logic apb_psel = 1'b0;
-  logic apb_penable = 1'b0;
-  wire [31:0] apb_prdata;
-  wire apb_pready;
-  wire apb_pslverr;
-  wire [15:0] scan_out;
+  // the element's pins and the element, as the netlist benches declare them
+  `include "netlist_dut.svh"
 
   always #FAST_HALF_PS clk_fast = ~clk_fast;
   always #SLOW_HALF_PS clk_slow = ~clk_slow;
   always #APB_HALF_PS apb_clk = ~apb_clk;
 
-  sheki_se dut (
-    .clk_fast(clk_fast),
-    .clk_slow(clk_slow),
-    .apb_clk(apb_clk),
-    .scan_clk(scan_clk),
-    .core_reset_n(core_reset_n),
-    .apb_reset_n(apb_reset_n),
-    .test_mode(1'b0),
-    .scan_enable(1'b0),
-    .scan_in(16'h0000),
-    .scan_out(scan_out),
-    .ingress0_data(ingress_data[0]),
-    .ingress0_valid(ingress_valid[0]),
-    .ingress1_data(ingress_data[1]),
-    .ingress1_valid(ingress_valid[1]),
-    .ingress2_data(ingress_data[2]),
-    .ingress2_valid(ingress_valid[2]),
-    .ingress3_data(ingress_data[3]),
-    .ingress3_valid(ingress_valid[3]),
-    .ingress4_data(ingress_data[4]),
-    .ingress4_valid(ingress_valid[4]),
-    .ingress5_data(ingress_data[5]),
-    .ingress5_valid(ingress_valid[5]),
-    .ingress6_data(ingress_data[6]),
-    .ingress6_valid(ingress_valid[6]),
-    .ingress7_data(ingress_data[7]),
-    .ingress7_valid(ingress_valid[7]),
-    .ingress_slot(ingress_slot),
-    .ingress0_credit(ingress_credit[0]),
-    .ingress1_credit(ingress_credit[1]),
-    .ingress2_credit(ingress_credit[2]),
-    .ingress3_credit(ingress_credit[3]),
-    .ingress4_credit(ingress_credit[4]),
-    .ingress5_credit(ingress_credit[5]),
-    .ingress6_credit(ingress_credit[6]),
-    .ingress7_credit(ingress_credit[7]),
-    .egress0_data(egress_data[0]),
-    .egress0_valid(egress_valid[0]),
-    .egress1_data(egress_data[1]),
-    .egress1_valid(egress_valid[1]),
-    .egress2_data(egress_data[2]),
-    .egress2_valid(egress_valid[2]),
-    .egress3_data(egress_data[3]),
-    .egress3_valid(egress_valid[3]),
-    .egress4_data(egress_data[4]),
-    .egress4_valid(egress_valid[4]),
-    .egress5_data(egress_data[5]),
-    .egress5_valid(egress_valid[5]),
-    .egress6_data(egress_data[6]),
-    .egress6_valid(egress_valid[6]),
-    .egress7_data(egress_data[7]),
-    .egress7_valid(egress_valid[7]),
-    .egress0_credit(egress_credit[0]),
-    .egress1_credit(egress_credit[1]),
-    .egress2_credit(egress_credit[2]),
-    .egress3_credit(egress_credit[3]),
-    .egress4_credit(egress_credit[4]),
-    .egress5_credit(egress_credit[5]),
-    .egress6_credit(egress_credit[6]),
-    .egress7_credit(egress_credit[7]),
-    .apb_paddr(apb_paddr),
-    .apb_psel(apb_psel),
-    .apb_penable(apb_penable),
-    .apb_pwrite(1'b0),
-    .apb_pwdata(32'h0000_0000),
-    .apb_pstrb(4'h0),
-    .apb_pprot(3'b000),
-    .apb_prdata(apb_prdata),
-    .apb_pready(apb_pready),
-    .apb_pslverr(apb_pslverr)
-  );
+  // no scan and no APB write; the resets fall after time 0, so that their asynchronous assertion is an event
+  initial begin
+    core_reset_n = 1'b1;
+    apb_reset_n = 1'b1;
+    test_mode = 1'b0;
+    scan_enable = 1'b0;
+    scan_in = 16'h0000;
+    ingress_data = '0;
+    ingress_valid = 8'h00;
+    ingress_slot = 1'b0;
+    egress_credit = 8'h00;
+    apb_paddr = 12'h000;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_pwdata = 32'h0000_0000;
+    apb_pstrb = 4'h0;
+    apb_pprot = 3'b000;
+  end
 
   // bench state, sampled and driven at the falling edge of clk_fast; the test sequence runs just after the
   // rising edge, so the two never race
@@ -145,22 +74,13 @@ module lone_free_slot_tb;
 
   // +plant=NAME plants one fault in the bench, so that each check is seen to fail once
   // (tests/cases/lone_free_slot_plants.tsv): judge_early judges the outputs from the reset's release, crc
-  // takes polynomial 0x05, no_release keeps core_reset_n low, bad_header flips a check bit of input 3's last
+  // flips bit 0 of every header check, no_release keeps core_reset_n low, bad_header flips a check bit of input 3's last
   // cell of the fill, payload expects another beat 3 of input 5's cell 7, and hang never ends the run
   string plant = "";
 
-  // the header check: CRC-8, polynomial 0x07, over bits 63:8 from bit 63, initial value 0
+  // the header check of the bench's model (CRC-8, polynomial 0x07, over bits 63:8), one bit off with the plant
   function automatic logic [7:0] crc8(logic [55:0] bits);
-    logic [7:0] crc;
-    logic [7:0] polynomial;
-    logic feedback;
-    polynomial = plant == "crc" ? 8'h05 : 8'h07;
-    crc = 8'h00;
-    for (int i = 55; i >= 0; i--) begin
-      feedback = crc[7] ^ bits[i];
-      crc = {crc[6:0], 1'b0} ^ (feedback ? polynomial : 8'h00);
-    end
-    return crc;
+    return sheki_se_model_pkg::crc8(bits) ^ (plant == "crc" ? 8'h01 : 8'h00);
   endfunction
 
   typedef logic [63:0] cell_t [8];
@@ -193,7 +113,6 @@ module lone_free_slot_tb;
 
   initial
     for (int p = 0; p < 8; p++) begin
-      ingress_data[p] = 64'h0;
       credits[p] = 0;
       usable[p] = 0;
       delivered[p] = 0;
