@@ -74,8 +74,9 @@ module lone_free_slot_tb;
 
   // +plant=NAME plants one fault in the bench, so that each check is seen to fail once
   // (tests/cases/lone_free_slot_plants.tsv): judge_early judges the outputs from the reset's release, crc
-  // flips bit 0 of every header check, no_release keeps core_reset_n low, bad_header flips a check bit of input 3's last
-  // cell of the fill, payload expects another beat 3 of input 5's cell 7, and hang never ends the run
+  // flips bit 0 of every header check, no_release keeps core_reset_n low, bad_header flips a check bit of
+  // input 3's last cell of the fill, payload expects another beat 3 of input 5's cell 7, and hang never ends
+  // the run
   string plant = "";
 
   // the header check of the bench's model (CRC-8, polynomial 0x07, over bits 63:8), one bit off with the plant
