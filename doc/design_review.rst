@@ -421,8 +421,9 @@ needs the clock tree, routing or IR analysis is covered from the first full pass
        slots and frees each alone once. The flag's other wrong value, one slot read as free with
        none free, needs a port that asks with no slot free, which the claim bound rules out (Sheki-SE
        specification, section Slots and credits); that is argued.
-     - ``make lone-free-slot`` and ``eco-lone-free-slot`` (128 of 128 granted, slowest credit 11
-       cycles), ``make lone-free-slot-case`` (the fault fails it), ``runs/lone-free-slot.rst``
+     - ``make lone-free-slot`` and ``eco-lone-free-slot`` (commit aeb6ef3: 128 of 128 granted,
+       slowest credit 11 cycles), ``make lone-free-slot-case`` (the fault fails it),
+       ``runs/lone-free-slot.rst``
    * - F1
      - A drained element whose phase differs from the fabric's, under hold, with an out-of-phase
        marker on the pins in the cycle of beat 0 of a cell on any input. The marker was judged

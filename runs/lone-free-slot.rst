@@ -50,14 +50,16 @@ select, the free and the lowered ``held``, up to seven cycles of asking for the 
 bound of the same section) and the pulse to the pin, about 22 cycles in all.
 
 ``make lone-free-slot`` runs it on the committed RTL and ``make eco-lone-free-slot`` on the patched
-RTL of release 1.3, with the case below. CI and ``make signoff`` run both. CI on a clean clone of
-commit 43447ec with an empty home passed 10 of 10 steps in 729 s, the new step in 8 s.
+RTL of release 1.3, with the case below. CI runs both, and ``make signoff`` runs the one on the
+patched RTL. CI on a clean clone of commit aeb6ef3 with an empty home passed 10 of 10 steps in 638 s,
+the new step in 7 s (at commit 43447ec, whose bench declared its own pins and CRC, 729 s and 8 s).
 
 Runs
 ----
 
-On commit 43447ec, at 17:57 on 2026-12-23 (``make lone-free-slot lone-free-slot-case`` and ``make
-eco-lone-free-slot``, one thread each):
+On commit aeb6ef3, at 18:25 on 2026-12-23 (``make lone-free-slot lone-free-slot-case
+eco-lone-free-slot``, one thread). The bench of commit 43447ec gave the same figures and misses;
+only its plant crc, which took polynomial 0x05, also failed ``cells_intact``:
 
 .. list-table::
    :header-rows: 1
@@ -87,14 +89,14 @@ output 2 then freed a second slot, and both inputs were granted.
 Every other check of the bench is seen to fail once on a fault planted in the bench
 (``+plant=NAME``, listed with the checks that each must fail in
 ``tests/cases/lone_free_slot_plants.tsv``): outputs judged from the reset's release
-(``outputs_known``), a CRC with polynomial 0x05 (``header_check_examples``,
+(``outputs_known``), every header check one bit off (``header_check_examples``,
 ``one_copy_per_credit``), ``core_reset_n`` kept low (``started``), one check bit flipped in the fill
 (``lone_free_slot_quiet``, ``credit_state``, ``drained_in_full``), a wrong beat expected
 (``cells_intact``) and a run that does not end (``watchdog``). All six failed as listed in the runs
 above.
 
 The eight mutant patches of ``tests/cases`` that apply to the committed RTL (the seven drained ones
-apply only to the patched copy) were also run through the bench once, outside make, on commit 43447ec:
+apply only to the patched copy) were also run through the bench once, outside make, on commit aeb6ef3:
 only this fault fails it. The bench is not a general test of the element; it holds one scenario.
 
 Not run
